@@ -1,0 +1,32 @@
+# Avulsion-CSE build entry points
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+BUILD := build
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help table cases lint
+
+help:
+	@echo "make ci          checks run on every landing (the README's test command)"
+	@echo "make signoff     every level from RTL to GDS, then sign-off and the project's own checks"
+	@echo "make cases       regenerate the bench's stimulus and expected beats from the model"
+	@echo "make lint        Verilator lint of both levels"
+
+# Generated sources
+table:
+	$(PYTHON) model/exp_table.py --check
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+lint: | $(BUILD)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	  rtl/cse_pkg.sv rtl/cse_exp_table_pkg.sv $(filter-out rtl/cse_pkg.sv rtl/cse_exp_table_pkg.sv,$(wildcard rtl/*.sv)) \
+	  sim/fakeram_256x64.v sim/fakeram7_64x256.v sim/ICGx1_ASAP7_75t_R.v --top-module cse

@@ -1,0 +1,150 @@
+===========================
+Avulsion-CSE design review
+===========================
+
+Three reviewers who had no part in the plan read only the requirements and
+the plan, and worked cases by hand. A second set of cases was found the same
+way. Every fix below is part of ``doc/specification.rst``. Bench runs are named
+by their plusargs. None of the covering tests or runs has been run yet, and
+those that need a layout come with the layout work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 26 16 12
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A scale word right after a TLAST particle reaches the scale register
+       before the set closes, so the closed set carries the next set's scale
+       and every point sits in the wrong place. Words of the next set can also
+       be taken while no bank is free.
+     - high
+     - Configuration words travel the feeder pipeline and the closing bank
+       takes that copy. A configuration word closes an open set first, and
+       ready counts the words in flight.
+     - ``+test=config_order``
+     - not run yet
+   * - R2
+     - With scale 1.0, cutoff 2.0, u = (0, 0, 0) and point (3, 3, 1), r^2 = 19
+       wraps to 3.0 and passes the cutoff squared of 4.0. The offset, the
+       point position and the cutoff squared overflow their first widths too.
+     - high
+     - 17-bit offsets, the reach test on the full product, saturating squares
+       and sum, cutoff squared clamped to 8.0, a stated legal range.
+     - ``+test=formats``
+     - not run yet
+   * - R3
+     - A tile that loads a new cutoff at its broadcast register rejects the
+       previous pass's last particles. A swap without the flagged particle's
+       product returns zeros for a one-particle pass.
+     - high
+     - The configuration word travels the tile pipeline. The shadow takes the
+       accumulator plus the flagged particle's product.
+     - ``+test=settings``
+     - not run yet
+   * - R4
+     - A one-particle pass right after a 256-particle pass swaps into the
+       first pass's drain and loses most of its results. Waiting for the whole
+       drain instead costs about 57 idle cycles a pass, which a figure counted
+       inside passes hides.
+     - high
+     - Admission once the bank is closed and a result slot is reserved, flags
+       spaced by padding, throughput measured at the ports.
+     - ``+test=short_sets``, ``+test=workload``
+     - not run yet
+   * - R5
+     - ``rst_n`` falls while ``s_axis_tvalid`` is high, and the registered
+       ready accepts a word on the edge that clears the input buffer. A strip
+       reset one cycle ahead of the tiles captures a stale drain word.
+     - high
+     - Ready and valid are low in every cycle of internal reset, and every
+       unit gets its reset through the same number of registers.
+     - ``+test=reset_input``, ``+test=reset_drain``
+     - not run yet
+   * - R6
+     - A tile of 82 x 54 um at 58% leaves 0.099 um^2 a cell. 2,600 scan flops
+       at 0.3645 um^2 leave 0.069 um^2 for each other cell, less than any gate.
+     - high
+     - First cut sized from area (92 x 64 um, outline 410 x 205 um), fixed
+       after the first full-scan synthesis.
+     - first full-scan synthesis of ``cse_tile``, recorded in ``runs/``
+     - not run yet
+   * - R7
+     - A set of 257 particles whose last one is dropped gives two result
+       sets, the second all zeros, while 256 survivors give one.
+     - medium
+     - A full bank is replayed as a continuation pass without a flag, so each
+       set gives one result set.
+     - ``+test=set_sizes``
+     - not run yet
+   * - R8
+     - With only M1 and M2 rails and the M8/M9 mesh in the strip, the SRAMs'
+       M4 supply pins are reached only by tall via stacks from M9. Two banks
+       put 12 mW into 40 x 42 um, about 1% of drop on top of the top's mesh.
+     - medium
+     - M5 straps with an M4 to M5 macro grid over every SRAM, M6 and M7
+       straps in the strip, pad-shaped feed points, 0.5% and 2.5% split.
+     - sign-off grid and ir checks, both levels
+     - not run yet, needs the layout
+   * - R9
+     - With the order collector, bank, bank, streamer about 526 nets cross one
+       result bank, which only M6 can carry.
+     - medium
+     - Collector and streamer between the result banks, one bank mirrored,
+       and the same for the particle banks.
+     - global route of the top, congestion map in ``runs/``
+     - not run yet, needs the layout
+   * - Case 1
+     - With flags 16D + 5 apart, the west tile's next load overwrites the east
+       tile's last result one cycle before it leaves the shadows, so each row
+       loses result 16D - 1.
+     - high
+     - Flag spacing 16D + 6.
+     - ``+test=short_sets`` at the minimum spacing
+     - not run yet
+   * - Case 2
+     - A tile timed against maximum budgets alone fails hold on a
+       one-register hop at FF when its neighbour's clock is later, and the top
+       may not add cells on those nets.
+     - high
+     - Maximum and minimum budgets on every neighbour port, so hold cells sit
+       inside the tiles.
+     - the tile's hold at FF on its port budgets, the top's flat timing
+     - not run yet, needs the layout
+   * - Case 3
+     - The top's IR analysis sees the tiles without their power, so the drop
+       over the tile area reads as almost nothing.
+     - medium
+     - Every tile instance carries the tile's workload power, and the
+       analysis fails if a tile draws nothing.
+     - the top's ir check with tile power
+     - not run yet, needs the layout
+   * - Case 4
+     - Port delays counted from the ``clk`` pin turn the top's 350 ps of
+       insertion into a 350 ps hold requirement at FF on every input.
+     - medium
+     - Port delays count from the mean clock arrival at the port registers.
+     - sign-off port budgets, both levels
+     - not run yet, needs the layout
+   * - Case 5
+     - A bank under replay that takes no word until its replay ends stalls a
+       long in-reach stream at every bank switch, and the workload falls below
+       64 pairs a cycle. Taking words too early lets a write meet a read.
+     - high
+     - A word is accepted only if its slot will be writable when it reaches
+       the write stage, and the next replay starts right after a bank's last
+       write.
+     - ``+test=workload``, ``+test=stalls +seed=1``
+     - not run yet
+   * - Case 6
+     - Ready and valid cleared by the internal reset stay high in its first
+       cycle, so a word is accepted on the edge that clears the input.
+     - high
+     - Both are cleared from the synchroniser's output, one edge earlier.
+     - ``+test=reset_input``
+     - not run yet

@@ -1,0 +1,728 @@
+=============================
+Avulsion-CSE specification
+=============================
+
+Avulsion-CSE spreads particle charges onto a regular grid with a Gaussian
+kernel. Particles come in on a 64-bit AXI4-Stream, every grid point of a
+4 x 4 x 2D block weighs every particle by exp(-r^2) and sums the charge, and
+the sums go out on a second 64-bit AXI4-Stream. The engine is one ASAP7 hard
+macro closed at 1.125 GHz (889 ps), with about 222,000 placed cells and four
+SRAM macros. The node instantiates it four times, once per quarter of its home
+grid.
+
+The macro has two levels. ``cse_tile`` holds 4D grid points and is hardened
+once, then placed eight times. ``cse`` is the top, which contains the eight tile
+instances and a south strip with the top's own logic and the four SRAMs. D is
+``POINT_DEPTH`` in ``rtl/cse_pkg.sv`` (1 to 3, planned 2). Every figure below
+is given for D = 2 unless the formula is stated, so a block has 64 points.
+
+The organization follows three ideas from accelerator design. The grid points
+are output-stationary, so each accumulator stays in place while the particles
+flow past (*Heterogeneous Multi-Chiplets Neural Network Accelerator*,
+section 2.4). Particles are buffered ping-pong, with one bank filling while the
+other is read (*Design and Implementation of Accelerator for Lightweight Neural
+Network*, section 2.4). Every fixed-point narrowing rounds first and clamps
+second (the same paper, section 2.3).
+
+The ports, the word formats and the outcome of every collision of requests
+are specified in ``doc/interface.rst``. This document gives the function, the
+arithmetic, the timing and the physical plan.
+
+Function
+========
+
+Stream and sets
+---------------
+
+The host sends particle words and configuration words on one stream, told
+apart by TUSER. A configuration word sets the block origin, the scale or the
+cutoff radius. Particles are grouped into sets. A set opens with its first
+particle and closes on a particle with TLAST or on any configuration word that
+arrives while it is open. Every closed set gives exactly one result set, and
+result sets leave in the order in which the sets closed.
+
+Feeder and particle banks
+-------------------------
+
+The feeder (``cse_feeder``) subtracts the origin from each coordinate, scales
+the offsets into kernel units and drops the particle when any scaled offset
+lies outside the reach box of the block. Survivors are written in stream order
+into one of two 256 x 64 particle banks (``fakeram_256x64`` behind
+``cse_particle_ram``). Configuration words travel down the feeder pipeline in
+their stream position, and each stage updates its own copy of the settings as
+the word passes, so every particle is transformed with the settings in force
+when it arrived.
+
+The banks are used strictly alternately (A, B, A, B and so on). A bank closes
+in one of two ways:
+
+* It receives its 256th survivor. If that word also closes the set, the pass
+  is flagged. Otherwise it is a continuation pass without a flag, and the set
+  goes on in the other bank.
+* The set closes (a TLAST particle or a configuration word reaches the
+  feeder's last stage) while the bank holds 0 to 255 survivors. This is a
+  flagged pass. With no survivors the pass is the flag word alone.
+
+A closed bank records its survivor count, its flag, and the scale and cutoff
+squared of the feeder's last stage. Because a closing configuration word is
+applied after the close, the bank keeps the settings of its own particles.
+
+Passes and replay
+-----------------
+
+``cse_replay`` replays closed banks in the order in which they closed, one
+particle a cycle, through the strip's single broadcast driver register. When
+the bank's scale or cutoff squared differs from the last pair broadcast (after
+reset 16'h1000 and 16'h4000), the pass opens with one broadcast configuration
+word. The particles then follow back to back, and the last particle of a
+flagged pass carries ``last``. An empty flagged pass sends the flag word, which
+has charge zero. A pass over N particles takes N cycles of broadcast.
+
+A flagged pass is admitted only when a result slot is free, and the slot is
+reserved at admission because the drain chain cannot stall. Each result bank
+holds ``SLOTS_PER_BANK`` = floor(64 / 4D) sets (8 at D = 2), and sets alternate
+between the two result banks.
+
+Tiles and points
+----------------
+
+Each tile holds a 2 x 2 x D cube of points, and the eight tiles together
+cover 4 x 4 x 2D. The broadcast runs west to east along each row with one
+register per tile. The upper row's head takes the broadcast through unregistered
+feedthroughs in the lower west tile, so both rows see a particle in the same
+cycle.
+
+A tile forms the differences and squares per axis once, because the cube has
+only 2 + 2 + D distinct coordinates, and every point adds its own three
+squares. The point compares r^2 with the cutoff squared, looks up exp(-r^2) in
+a 32-entry value and slope table, interpolates, multiplies by the charge and
+accumulates. Every point of every tile takes a new particle every cycle, which
+gives 8 x 4D pair evaluations a cycle (64 at D = 2).
+
+A configuration word travels down the tile pipeline like a particle. The
+difference stage updates its point positions and the compare stage its cutoff
+squared as the word passes, so every particle meets the settings of its own
+pass. When the flagged particle reaches the accumulate stage, each point
+writes its accumulator plus that particle's own gated product into its shadow
+register and clears the accumulator in the same cycle. The next pass can
+therefore follow without a bubble.
+
+Drain, collector and streamer
+-----------------------------
+
+Each tile chains its 4D shadows and one drain register. The chain runs east to
+west along the row, so a row's results pass through the west tile's drain
+register and leave on its south edge. For the upper row they then pass the
+lower west tile's drain feedthrough. The shadows of a tile shift one place
+west in every cycle in which any of its shadows or its drain register holds a
+valid result, or ``drain_east_valid`` is high. In the cycle of a flag the
+shadows load from the accumulators instead, and the drain register still
+takes the westmost shadow.
+
+``cse_collector`` captures both rows' drain words every cycle and packs four
+pairs (lower and upper result) into each 256-bit word of the result bank
+(``fakeram7_64x256`` behind ``cse_result_ram``). A set fills
+``WORDS_PER_SET`` = 4D words. Once the last of them is written the slot is
+complete, and ``cse_streamer`` reads it out as 64-bit beats, four per word.
+
+Number formats
+==============
+
+The arithmetic is bit-exact between the reference model ``model/cse_model.py``
+and the RTL. Two functions are used throughout. ``rne(x, n)`` shifts ``x`` right
+by ``n`` bits and rounds to nearest, ties to even, for a signed or unsigned
+integer. ``sat(x, lo, hi)`` clamps. Every narrowing is ``rne`` followed by
+``sat``.
+
+.. code-block:: text
+
+   rne(x, n) = (x + (1 << (n-1)) - 1 + ((x >> n) & 1)) >> n     arithmetic shift for signed x
+
+The feeder works per axis a in {x, y, z}. P is the particle coordinate, O the
+origin, ``rc`` the cutoff radius and M the largest point index of the axis
+(3 for x and y, 2D - 1 for z).
+
+.. code-block:: text
+
+   d_a    = P_a - O_a                                  exact
+   w_a    = d_a * scale                                exact
+   lo     = -(rc << 8)
+   hi_a   = (M * scale + rc) << 8
+   keep   = lo <= w_a <= hi_a for all three axes
+   u_a    = sat(rne(w_a, 8), -32768, 32767)
+   cut2   = sat(rne(rc * rc, 12), 0, 32768)
+
+A point with indices (kx, ky, kz) works as follows.
+
+.. code-block:: text
+
+   g_a     = sat(k_a * scale, 0, 32767)               k_a * scale formed exactly first
+   e_a     = u_a - g_a                                exact
+   s_a     = |e_a| >= 16384 ? 65535 : rne(e_a * e_a, 12)
+   r2      = sat(s_x + s_y + s_z, 0, 65535)
+   match   = valid & !config & (r2 < cut2)
+   idx     = r2[14:10]
+   frac    = r2[9:0]
+   weight  = value[idx] - rne(slope[idx] * frac, 10)
+   product = rne(weight * q, 8)
+   gated   = match ? product : 0
+   acc     = acc + sext(gated)                        32-bit, wrapping
+
+At a flagged word the shadow takes ``acc + sext(gated)`` and ``acc`` becomes
+zero. The saturating square equals ``sat(rne(e*e, 12), 0, 65535)``, and the
+early test on ``|e|`` only saves the multiplier's upper bits.
+
+The table comes from ``model/exp_table.py``, which also writes
+``rtl/cse_exp_table_pkg.sv``. Entry i covers r^2 in [i/4, (i+1)/4):
+
+.. code-block:: text
+
+   value[i] = min(65535, round_half_even(65536 * exp(-i/4)))    i = 0..31
+   value32  = round(65536 * exp(-8)) = 22
+   slope[i] = value[i] - value[i+1]                               value[32] = value32
+
+.. list-table:: Formats
+   :header-rows: 1
+   :widths: 24 22 10 44
+
+   * - Quantity
+     - Format
+     - Bits
+     - Range
+   * - Coordinate P, origin O
+     - unsigned Q8.8, grid units
+     - 16
+     - 0 to 255.996
+   * - Charge q
+     - signed integer
+     - 16
+     - -32768 to 32767
+   * - Scale, cutoff radius rc
+     - unsigned Q4.12
+     - 16
+     - 0 to 15.9998
+   * - Offset d
+     - signed Q9.8
+     - 17
+     - -65535 to 65535 (LSB)
+   * - Scaled offset w
+     - signed Q13.20
+     - 33
+     - at most 65535 x 65535 in magnitude
+   * - Reach bounds lo, hi
+     - signed Q.20
+     - 28
+     - hi at most (5 x 65535 + 65535) << 8 < 2^27
+   * - Kernel offset u, point position g
+     - signed Q3.12
+     - 16
+     - g is never negative
+   * - Difference e
+     - signed Q4.12
+     - 17
+     - -65535 to 32767
+   * - Squares s, r2
+     - unsigned Q4.12, saturating
+     - 16
+     - 65535 means 16.0 or more
+   * - Cutoff squared cut2
+     - unsigned Q4.12
+     - 16
+     - at most 32768 (8.0)
+   * - Table value, slope, weight
+     - unsigned Q0.16
+     - 16
+     - weight 22 to 65535
+   * - Product
+     - signed, charge x 2^-8
+     - 24
+     - -8388480 to 8388224
+   * - Accumulator, shadow, result
+     - signed Q24.8 charge, wrapping
+     - 32
+     - two's complement
+
+Widths and overflow
+-------------------
+
+The legal range is ``max(3, 2D - 1) * scale + rc < 8.0``. The reset settings
+(scale 1.0, rc 2.0) give 5.0 at D = 2. The widths are proved below. Only the
+claims about u and g need the legal range, and the others hold for every input.
+
+* ``d = P - O`` lies in [-65535, 65535], which a signed 17-bit value holds
+  exactly. (R2's case of x = 254.5 with origin 0 needs the 17th bit.)
+* ``|w| <= 65535 * 65535 < 2^32``, so w fits 33 signed bits, and the reach
+  test on it is exact.
+* A survivor has ``-rc * 256 <= w <= (M * scale + rc) * 256``. Because ``rne``
+  is monotonic and exact on multiples of 256, ``-rc <= rne(w, 8) <= M * scale +
+  rc``. In the legal range both ends lie inside [-32767, 32767], so u is never
+  clamped. Likewise ``k * scale <= M * scale < 8.0`` keeps g below 32768.
+* For any input u lies in [-32768, 32767] and g in [0, 32767], so
+  ``e = u - g`` lies in [-65535, 32767] and fits 17 signed bits.
+* For ``|e| <= 16383``, ``rne(e^2, 12) <= rne(16383^2, 12) = 65528``. For
+  ``|e| >= 16384``, e^2 >= 2^28, which is 16.0 or more, and s saturates to
+  65535.
+* ``cut2 <= 32768`` and ``match`` needs ``r2 < cut2``, so a matching r2 is at
+  most 32767. A saturated square forces ``r2 = 65535``, which never matches.
+  Every matching r2 has bit 15 clear, so ``idx = r2[14:10]`` covers [0, 8).
+* The table is non-increasing (the smallest slope is 6), so
+  ``0 <= slope[i] <= value[i]``. Because ``frac <= 1023``, ``slope * frac <
+  slope * 1024``, and rounding a value below an integer never passes it, so
+  ``rne(slope * frac, 10) <= slope <= value``. The weight therefore lies in
+  [value[idx+1], value[idx]], never below 22, and never goes negative.
+* ``|weight * q| <= 65535 * 32768 = 2147450880 < 2^31``, so the 16 x 16
+  product fits 32 signed bits, and after ``rne(., 8)`` it lies in
+  [-8388480, 8388224], inside 24 signed bits. No clamp is needed.
+* 256 products of the largest magnitude sum to 2147450880, so a point that
+  matches at most 256 particles of a set never wraps. A longer set can wrap,
+  which is defined: the result is the 32-bit sum, and it does not depend on
+  particle order.
+
+A cutoff radius above 16'h2D41 (2.828) gives a cutoff squared past the table's
+end, and cut2 is clamped to 8.0. This happens inside the legal range when the
+scale is small, and it only cuts the kernel at r^2 = 8.
+
+Outside the legal range
+-----------------------
+
+Every value is still defined by the rules above, and the model reproduces the
+hardware exactly. A survivor's u can be clamped to 7.9998 or -8.0, a point
+position g can be clamped to 7.9998, and a square can saturate. The result
+sets are then well defined but are no longer a Gaussian spread of the input.
+The bench case ``+test=formats`` drives these corners.
+
+Pipeline and latency
+====================
+
+Cycles count from the particle bank read, whose address is registered at the
+end of cycle 0. The latency limit is 11 cycles from the SRAM read to the
+broadcast register of the last tile of either row, and the design reaches the
+last tile at cycle 7. The remaining four cycles are margin for an extra register should the
+broadcast miss timing on a layout.
+
+.. list-table:: Broadcast timeline
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Register
+   * - 1
+     - SRAM read data
+   * - 2
+     - read data register in ``cse_replay``
+   * - 3
+     - broadcast driver register, the strip's only driver
+   * - 4
+     - row-head broadcast register (``u_tile_r0c0`` and ``u_tile_r1c0``)
+   * - 5, 6, 7
+     - broadcast registers of columns 1, 2 and 3 of both rows
+
+Inside a tile the particle takes about ten stages from its broadcast register
+to the accumulator: difference, square (two), sum and compare, table lookup,
+interpolation (two), product (two) and accumulate. The multipliers are split
+into partial products by hand, so that each stage fits 889 ps at SS, 0.63 V,
+100 C with scan flops and 5% derate. The accumulate, with its match enable and
+end-of-pass swap, is a loop of one cycle and must stay in a single stage.
+
+The feeder is planned as an input register in ``cse_axis_in``, subtract,
+multiply (two stages), reach test and narrowing, and the bank write.
+
+The first particle of a pass reaches the last tile's accumulator about 17
+cycles after its read, which is the fill of a pass.
+
+Flow control
+============
+
+End-of-pass spacing
+-------------------
+
+Two flag words must leave the broadcast driver at least ``FLAG_SPACING`` =
+16D + 6 cycles apart (38 at D = 2). The replay pads with idle broadcast
+cycles before a flagged word when a pass is shorter than that.
+
+The spacing comes from the drain chain. Each tile has 4D shadows and a drain
+register, so a row is a chain of 4(4D + 1) = 16D + 4 registers, numbered from
+0 at the west tile's drain register. The flag reaches the accumulate stage of
+column c exactly c cycles after column 0, so the east tile loads 3 cycles late.
+The east tile's last result is loaded at position 16D + 3 and needs 16D + 3
+shifts to reach position 0, the last of them from the west tile's westmost
+shadow into its drain register.
+It therefore moves out of the shadows on the edge 16D + 6 cycles after the west
+tile's load, and the west tile's next load may come on that edge at the
+earliest. That edge is safe only because the drain register takes the
+westmost shadow in a load cycle. With 16D + 5, the last result of each row
+would be overwritten. The bench case ``+test=short_sets`` runs consecutive
+short sets at exactly this spacing.
+
+Ready rule
+----------
+
+``s_axis_tready`` accepts a word only if, should the word be a surviving
+particle, its bank slot will be writable when it reaches the feeder's write
+stage. A bank that is still being replayed may take new words as soon as its
+remaining reads are certain to finish before the first new write arrives, so
+a read and a write never meet on one bank. The next replay starts in the cycle
+after a bank's last write. A long in-reach stream with ``m_axis_tready`` high
+is therefore never stalled, and the workload measures exactly 8 x 4D pairs a
+cycle.
+
+Backpressure
+------------
+
+Backpressure runs from ``m_axis_tready`` through the result slots to pass
+admission, to the replay bank, to the fill bank and finally to
+``s_axis_tready``. The drain chain and the tile pipeline never stall. When the
+collector and the streamer want the same result bank in one cycle, the
+collector's write goes first and the streamer's read waits a cycle.
+
+Floorplan
+=========
+
+The outline is a rectangle about twice as wide as tall. Two rows of four tiles
+sit above a south strip that holds the top's logic and the four SRAMs. The
+tiles are separated by channels of at most 10 um, which carry the
+tile-to-tile nets and the top's routes to the upper row.
+
+The first cut is sized from area. A tile of 26,000 cells at about 0.13 um^2
+each (full-scan flops included) needs 3,400 um^2 of cells, so at 58%
+utilization it needs about 5,900 um^2, which is 92 x 64 um. The strip is about
+55 um tall, enough for the upright ``fakeram7_64x256`` (33.25 x 46.8 um) with
+room for its keep-out. The outline then follows.
+
+.. list-table:: First-cut outline
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Dimension
+     - Sum
+   * - Width, about 410 um
+     - 4 tiles x 92 um + 3 channels x 10 um, plus the edge margins
+   * - Height, about 205 um
+     - strip 55 um + channel 10 um + tile 64 um + channel 10 um + tile 64 um
+   * - Aspect
+     - 2.0
+
+These sizes are estimates. The tile's size and pins are fixed after the first
+full-scan synthesis of ``cse_tile``, recorded in ``runs/``, and the outline
+follows them.
+
+The strip runs west to east in data-flow order. The broadcast driver and the
+drain capture registers are placed under the south pins of ``u_tile_r0c0``.
+Next come the two particle banks (16.72 x 42 um each) with the feeder and the
+replay between them, above the ``s_axis`` pins. Then come the two result banks
+with the collector and the streamer between them, above the ``m_axis`` pins.
+In each pair one bank is mirrored, so both banks turn their pin edges to the
+logic between them and no bus crosses a macro. The SRAMs stand upright and are
+kept clear of the pin segments on the south edge.
+
+One tile abstract serves all eight positions in orientation R0. Pins of one
+signal line up across each channel. A west pin has the same y as its east
+twin, and ``ft_bcast_north_*`` and ``ft_drain_north_*`` have the same x as
+``bcast_south_*`` and ``drain_south_*``. Each tile-to-tile and feedthrough net
+crosses its channel in at most the channel width plus 5 um of route, with no
+top-level cell on it. The floorplan, macro and pin placement are Tcl scripts
+that find the tiles by ``u_tile_r*`` and the banks by ``u_ram``.
+
+.. list-table:: Tile pins per edge
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``bcast_west_*`` in, ``drain_west_*`` out
+     - 100
+   * - East
+     - ``bcast_east_*`` out, ``drain_east_*`` in
+     - 100
+   * - North
+     - ``ft_bcast_north_*`` out, ``ft_drain_north_*`` in
+     - 100
+   * - South
+     - ``bcast_south_*``, ``drain_south_*``, ``ft_bcast_south_*``,
+       ``ft_drain_south_*``, ``tile_id``, ``clk``, ``rst_n``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 214
+
+Clocking
+========
+
+There is one clock, ``clk``, from a pin on the south edge, with one functional
+domain. Each tile has its own tree from its ``clk`` pin, which first sits at
+the middle of the tile's south edge. The top's tree is a trunk along the strip
+with a branch up each vertical channel, balanced against the clock latency
+that the tile views give.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Budget
+   * - Insertion from the block pin
+     - at most 595 ps (about 350 ps top, 200 ps tile)
+   * - Skew within a tile
+     - at most 80 ps, aimed at 50 ps
+   * - Skew across the block
+     - at most 100 ps
+   * - Mean arrival at port registers, between neighbouring tiles and between
+       strip and tiles
+     - at most 40 ps apart
+   * - Uncertainty
+     - setup 30 ps, hold 10 ps, in both modes
+
+The tile aims at 50 ps of its own skew because a tile that used its full 80 ps
+would leave the top only 20 ps to balance eight tiles and the strip.
+
+Port delays count from the mean arrival of ``clk`` at the port registers, not
+from the ``clk`` pin (``at_mean_arrival`` in the constraints). Counted from the
+pin, the top's 350 ps of insertion would turn a minimum input delay of zero
+into a 350 ps hold requirement at FF on every input.
+
+Reset
+=====
+
+``rst_n`` is asynchronous to ``clk``. It is sampled by two plain flops in
+``u_reset_sync`` and then passes one distribution register, whose output is
+the internal reset of every strip unit and the ``rst_n`` of every tile. All
+units therefore enter and leave reset on the same edge, tiles included. There
+are no asynchronous-reset flops, because the scan library has none.
+
+.. list-table:: Reset timing, edges counted from the first that samples the change
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - ``rst_n`` sampled low at e1
+     - ``rst_n`` sampled high at f1
+   * - 1
+     - first synchroniser flop low
+     - first synchroniser flop high
+   * - 2
+     - synchroniser output low
+     - synchroniser output high
+   * - 3
+     - internal reset asserted, ``s_axis_tready`` and ``m_axis_tvalid`` cleared
+     - internal reset released, ``s_axis_tready`` may rise
+   * - 4
+     - every state register cleared
+     - first normal edge, a transfer offered is accepted
+
+So the internal reset follows ``rst_n`` by two cycles after the sampling edge,
+in both directions, and state is cleared three edges after it. The ready and
+valid outputs are cleared from the synchroniser's output rather than from the
+internal reset, which makes them low in every cycle in which the internal
+reset is asserted. A single low sample of ``rst_n`` gives one cycle of
+internal reset and a full clear.
+
+Only control and state registers have a reset. Accumulators and shadows are
+cleared, and pure datapath pipeline registers go without one. Everything in
+flight is lost: bank contents, results in the tiles and the result banks, and
+a partly sent result set, which never gets its TLAST. The settings return to
+their reset values. The block has one clock domain, so this is also what a
+reset of that domain alone does.
+
+Modes and test
+==============
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Mode
+     - Clock
+     - Conditions
+   * - ``func``
+     - 889 ps
+     - ``scan_en`` low
+   * - ``shift``
+     - 5.0 ns (200 MHz)
+     - ``scan_en`` high, port budgets 20% of the period
+
+Scan is full. Each tile has four balanced chains and the strip has four, 36
+in all, and every chain has its own ``scan_in`` and ``scan_out`` pin at the
+top. Tile t = 4 x row + column owns chains 4t to 4t + 3 and the strip owns 32
+to 35. No scan net runs from tile to tile. The RTL ties the scan outputs low,
+and the flow swaps the flops and stitches the chains.
+
+Every point's accumulator and shadow registers are clocked through
+``cse_clock_gate`` (``ICGx1_ASAP7_75t_R``) with ``test_enable`` on
+``scan_en``. The accumulator gate is enabled by a particle or flag word at the
+accumulate stage that matches or carries ``last``. The shadow gate is enabled
+by the tile's shift enable or the swap.
+
+Power
+=====
+
+Both levels have M1 and M2 followpin rails. The tile adds M5 and M6 straps,
+and its supply pins are the M6 straps. In the strip the SRAMs block M1 to M4
+and have their supply pins on M4, so the strip adds M5 straps with an M4 to M5
+macro grid over every SRAM, then M6 and M7 straps. The top's M8 and M9 mesh
+drops onto those and onto the tile straps. The top's feed points are
+pad-shaped, and its sign-off configuration states them with their reason.
+
+The static IR-drop limit is 3% per rail. The drops of the two levels add, so
+the limit is split 0.5% to the tile and 2.5% to the top. Each SRAM is counted
+at 6 mW. The top's analysis loads every tile instance with the tile's own
+power, taken from the workload run's activity on the tile netlist, and fails
+when a tile draws nothing.
+
+Tile port budgets
+=================
+
+A tile is timed alone against budgets at its ports, so that one abstract times
+in all eight positions. Every port has a maximum and a minimum budget, so that
+hold on a one-register hop is met by cells inside the tiles, since no
+top-level cell may sit on these nets. All delays count from the mean clock
+arrival at the tile's port registers, at every corner and in both modes.
+
+.. list-table:: Tile port budgets
+   :header-rows: 1
+   :widths: 44 20 18 18
+
+   * - Ports
+     - Kind
+     - Maximum
+     - Minimum
+   * - ``bcast_west_*``, ``drain_east_*``, ``bcast_south_*``
+     - input delay
+     - 470 ps
+     - -10 ps
+   * - ``bcast_east_*``, ``drain_west_*``, ``drain_south_*``
+     - output delay
+     - 470 ps
+     - -20 ps
+   * - ``ft_bcast_south_*``
+     - input delay
+     - 220 ps
+     - -10 ps
+   * - ``ft_bcast_north_*``
+     - output delay
+     - 439 ps
+     - 20 ps
+   * - ``ft_drain_north_*``
+     - input delay
+     - 439 ps
+     - -10 ps
+   * - ``ft_drain_south_*``
+     - output delay
+     - 220 ps
+     - 20 ps
+   * - ``rst_n``, ``tile_id``, ``scan_en``
+     - input delay
+     - 400 ps
+     - 0 ps
+   * - ``scan_in``, ``scan_out``
+     - input, output delay
+     - 40% of the period
+     - 0 ps
+
+A neighbour path runs from a register in one tile through at most 10 um of
+channel into a register of the next. Of the 859 ps left after the setup
+uncertainty we set aside 25 ps for the channel and 40 ps for the difference
+between neighbouring tiles' mean clock arrivals. Each tile is checked on its
+own half and takes the 30 ps uncertainty again, so the two maxima must add up
+to at least 859 + 25 + 40 = 924 ps. With 470 ps each, either half gets 389 ps.
+
+For hold, an output may change no sooner than 30 ps after the tile's mean
+clock arrival (the -20 ps budget plus the 10 ps hold uncertainty). An input
+allows its data to change 10 ps early, so the tile's own input path must give
+the register's hold time plus 20 ps. The 30 ps and 20 ps together cover the
+40 ps between neighbours and the 10 ps hold uncertainty of the flat path.
+
+The upper row's head gets its broadcast through the lower west tile. The strip
+has 180 ps from its clock to the tile pins, the feedthrough 200 ps and the
+channel 25 ps, and with 40 ps between strip and tiles that is 445 ps, inside
+the 470 ps that ``bcast_south_*`` takes like ``bcast_west_*``. The feedthrough
+is checked between the lower tile's own clock edges, with 220 ps in and 439 ps
+out, which leaves it 889 - 30 - 220 - 439 = 200 ps. The upper row's drain takes
+the same way down to the collector, with the budgets mirrored. The strip keeps
+its broadcast at least 30 ps behind its own clock, so the south inputs take the
+same -10 ps minimum as the neighbour inputs.
+
+Cells, Vt and layers
+====================
+
+The tile is estimated at 26,000 cells and the top's own logic at 14,000, with
+ceilings of 52,000 and 28,000. SLVT cells may make up at most 25% of the
+placed cells at each level, and LVT is unrestricted. Tiles route signals and
+supplies on M1 to M6. The top routes signals on M1 to M7, with M8 and M9 for
+the supply mesh.
+
+Targets
+=======
+
+No layout has been built yet, so the table gives targets and the check that
+measures each, and no measured figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Target
+     - Value
+     - Measured by
+   * - Clock, ``func``
+     - 889 ps at SS, 0.63 V, 100 C, 5% OCV, hold also at FF
+     - sign-off timing, both levels
+   * - Clock, ``shift``
+     - 5.0 ns, port budgets 20%
+     - sign-off timing, both levels
+   * - Uncertainty
+     - setup 30 ps, hold 10 ps
+     - sign-off timing
+   * - ``s_axis`` budgets
+     - input 400 ps, ``s_axis_tready`` output 400 ps
+     - sign-off timing, top
+   * - ``m_axis`` budgets
+     - output 355 ps, ``m_axis_tready`` input 355 ps
+     - sign-off timing, top
+   * - Tile port budgets
+     - as in the table above
+     - sign-off timing, tile
+   * - Flat timing across the hierarchy
+     - setup at SS and hold at FF met
+     - own script
+   * - Tile model accuracy
+     - within 20 ps of flat slack on every neighbour path
+     - own script
+   * - Throughput
+     - ``pairs_per_cycle`` at least 64
+     - bench ``+test=workload``, sign-off goal
+   * - Latency
+     - at most 11 cycles, design at 7
+     - own script
+   * - Tile utilization
+     - 58%
+     - own script
+   * - Channels
+     - at most 10 um
+     - own script
+   * - Neighbour and feedthrough nets
+     - channel width plus 5 um of route, no top-level cell
+     - own script
+   * - Clock insertion
+     - at most 595 ps from the block pin
+     - own script
+   * - Clock skew
+     - 80 ps in a tile, 100 ps across the block
+     - own script
+   * - Static IR drop
+     - 0.5% tile, 2.5% top, 6 mW per SRAM
+     - sign-off ir, both levels
+   * - Vt mix
+     - SLVT at most 25% of cells
+     - own script
+   * - Layers
+     - tiles M1 to M6, top M1 to M7, M8 and M9 for power
+     - sign-off routing and own script
+   * - Scan
+     - full scan, 36 chains, each with its own pins
+     - own scan shift simulation
+   * - Clock gating
+     - every point's accumulator and shadow
+     - own script on the netlist
+   * - Cells
+     - 52,000 per tile, 28,000 top logic (ceilings)
+     - sign-off
