@@ -1,0 +1,502 @@
+// Top-level testbench of the engine, checked beat by beat against the reference model
+`timescale 1ns / 1ps
+
+module cse_tb;
+
+  import cse_pkg::*;
+
+  localparam int ENTRY_DEPTH = 8192;
+  localparam int EXPECT_DEPTH = 8192;
+  localparam int PAIRS_PER_PARTICLE = 8 * POINTS_PER_TILE;
+  localparam int INITIAL_RESET_CYCLES = 6;
+  localparam int QUIET_CYCLES = 400;
+  localparam int DRAIN_LIMIT = 4000;
+  localparam int PROGRESS_LIMIT = 20000;
+  localparam int CYCLE_LIMIT = 400000;
+  localparam int MAX_REPORTS = 8;
+
+  // Case file entries
+  localparam logic [3:0] KIND_WORD = 4'h0;
+  localparam logic [3:0] KIND_RESET = 4'h1;
+  localparam logic [3:0] KIND_HEADER = 4'h2;
+  localparam logic [3:0] KIND_END = 4'hF;
+
+  // Reset sequence of the bench
+  localparam int PHASE_IDLE = 0;
+  localparam int PHASE_WAIT = 1;
+  localparam int PHASE_LOW = 2;
+  localparam int PHASE_RELEASE = 3;
+
+  logic clk;
+  logic rst_n;
+  logic [63:0] s_axis_tdata;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic s_axis_tuser;
+  logic s_axis_tlast;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic m_axis_tlast;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  cse dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  logic [71:0] stimulus [ENTRY_DEPTH];
+  logic [71:0] expected [EXPECT_DEPTH];
+
+  string test_name;
+  int seed;
+  real period_ns;
+  int gap_percent;
+  int long_gap_percent;
+  int stall_mode;
+  bit measure;
+
+  int cycle;
+  int errors;
+  logic [31:0] random_state;
+
+  // Reset tracking
+  logic rst_n_next;
+  logic sync1;
+  logic sync2;
+  logic sync3;
+  bit started;
+  bit previous_in_reset;
+  bit reset_entered;
+  int reset_phase;
+  int low_edges;
+  int low_cycles;
+  int wait_cycles;
+  int wait_beats;
+  int post_start;
+
+  // Input side
+  int in_index;
+  bit offer_valid;
+  int gap_left;
+
+  // Output side
+  int exp_index;
+  int segment_start;
+  int segment_end;
+  bit hold_valid;
+  logic [63:0] hold_data;
+  logic hold_last;
+  int stall_left;
+  int go_left;
+  int drain_cycles;
+  int quiet_cycles;
+  int progress_cycles;
+  int beats_seen;
+
+  // Throughput window
+  int first_particle_cycle;
+  int last_particle_cycle;
+  int survivors;
+  int configs_seen;
+  int configs_in_window;
+  real figure;
+
+  function automatic logic [3:0] kind_of(input logic [71:0] entry);
+    return entry[71:68];
+  endfunction
+
+  function automatic int unsigned next_random();
+    logic [31:0] value;
+    value = random_state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    random_state = value;
+    return value;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  task automatic report(input string text);
+    errors = errors + 1;
+    if (errors <= MAX_REPORTS) $display("ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  function automatic int find_segment_end(input int start);
+    int index;
+    index = start;
+    while (index < EXPECT_DEPTH - 1 && kind_of(expected[index]) == KIND_WORD) index = index + 1;
+    return index;
+  endfunction
+
+  task automatic finish_run();
+    if (measure) begin
+      if (first_particle_cycle < 0 || last_particle_cycle - first_particle_cycle + 1 <= configs_in_window) begin
+        report("no throughput window");
+      end else begin
+        figure = real'(PAIRS_PER_PARTICLE * survivors) /
+                 real'(last_particle_cycle - first_particle_cycle + 1 - configs_in_window);
+        $display("FIGURE pairs_per_cycle %0.3f", figure);
+        $display("window %0d cycles, %0d surviving particles, %0d configuration words",
+                 last_particle_cycle - first_particle_cycle + 1, survivors, configs_in_window);
+        if (figure < 64.0) report($sformatf("pairs_per_cycle %0.3f below 64", figure));
+      end
+    end
+    $display("%0d beats checked, %0d cycles", beats_seen, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // Clock
+  initial begin
+    real high_ns;
+    period_ns = 0.889;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    high_ns = period_ns / 2.0;
+    clk = 1'b0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // Set-up and case files
+  initial begin
+    logic [71:0] header;
+    int end_index;
+    errors = 0;
+    cycle = 0;
+    rst_n = 1'b0;
+    rst_n_next = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    sync1 = 1'b1;
+    sync2 = 1'b1;
+    sync3 = 1'b1;
+    started = 0;
+    previous_in_reset = 0;
+    reset_entered = 0;
+    reset_phase = PHASE_LOW;
+    low_edges = 0;
+    low_cycles = INITIAL_RESET_CYCLES;
+    wait_cycles = 0;
+    wait_beats = 0;
+    post_start = 1;
+    in_index = 1;
+    offer_valid = 0;
+    gap_left = 0;
+    exp_index = 1;
+    segment_start = 1;
+    segment_end = 1;
+    hold_valid = 0;
+    hold_data = '0;
+    hold_last = 1'b0;
+    stall_left = 0;
+    go_left = 0;
+    drain_cycles = 0;
+    quiet_cycles = 0;
+    progress_cycles = 0;
+    beats_seen = 0;
+    first_particle_cycle = -1;
+    last_particle_cycle = -1;
+    survivors = 0;
+    configs_seen = 0;
+    configs_in_window = 0;
+    figure = 0.0;
+
+    test_name = "";
+    seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    random_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
+    if (random_state == 0) random_state = 32'h1;
+
+    // Run modes
+    gap_percent = 0;
+    long_gap_percent = 0;
+    stall_mode = 0;
+    measure = 0;
+    if (test_name == "workload") begin
+      measure = 1;
+    end else if (test_name == "stalls") begin
+      gap_percent = 30;
+      long_gap_percent = 1;
+      stall_mode = 1;
+    end else if (test_name == "reset_drain") begin
+      stall_mode = 2;
+    end else if (test_name == "random") begin
+      gap_percent = 15;
+      long_gap_percent = 1;
+      stall_mode = 3;
+    end else if (test_name != "config_order" && test_name != "settings" && test_name != "short_sets" &&
+                 test_name != "set_sizes" && test_name != "formats" && test_name != "reset_input") begin
+      report($sformatf("unknown test '%s'", test_name));
+    end
+
+    for (int index = 0; index < ENTRY_DEPTH; index++) stimulus[index] = {KIND_END, 68'h0};
+    for (int index = 0; index < EXPECT_DEPTH; index++) expected[index] = {KIND_END, 68'h0};
+    $readmemh({"tests/cases/", test_name, ".in.hex"}, stimulus);
+    $readmemh({"tests/cases/", test_name, ".out.hex"}, expected);
+
+    // Headers carry the entry count and the point depth the cases were made for
+    header = stimulus[0];
+    end_index = 1;
+    while (end_index < ENTRY_DEPTH - 1 && kind_of(stimulus[end_index]) != KIND_END) end_index++;
+    if (kind_of(header) != KIND_HEADER || int'(header[47:16]) != end_index + 1 || int'(header[15:0]) != POINT_DEPTH)
+      report($sformatf("stimulus file of '%s' missing, truncated or for another depth", test_name));
+    if (kind_of(stimulus[1]) != KIND_WORD)
+      report("stimulus does not start with a word");
+    header = expected[0];
+    end_index = 1;
+    while (end_index < EXPECT_DEPTH - 1 && kind_of(expected[end_index]) != KIND_END) end_index++;
+    if (kind_of(header) != KIND_HEADER || int'(header[47:16]) != end_index + 1 || int'(header[15:0]) != POINT_DEPTH)
+      report($sformatf("expected file of '%s' missing, truncated or for another depth", test_name));
+    segment_end = find_segment_end(1);
+    if (errors != 0) finish_run();
+  end
+
+  // Reset pin changes on the falling edge, away from the sampling edge
+  always @(negedge clk) rst_n <= rst_n_next;
+
+  // Sample what the rising edge takes, then drive the next cycle
+  always @(posedge clk) begin : bench_cycle
+    bit in_fire;
+    bit out_fire;
+    bit in_reset;
+    bit entering;
+    bit can_offer;
+    logic [71:0] entry;
+
+    cycle = cycle + 1;
+    in_fire = s_axis_tvalid && (s_axis_tready === 1'b1);
+    out_fire = (m_axis_tvalid === 1'b1) && m_axis_tready;
+    in_reset = !sync3;
+
+    // Stream ports held low during the internal reset
+    if (started && in_reset) begin
+      if (s_axis_tready !== 1'b0) report("s_axis_tready not low during reset");
+      if (m_axis_tvalid !== 1'b0) report("m_axis_tvalid not low during reset");
+    end
+
+    // Transfer offered in the first cycle after reset
+    if (started && !in_reset && previous_in_reset && !in_fire)
+      report("word offered in the first cycle after reset was not accepted");
+
+    if (started && !in_reset) begin
+      if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1) report("s_axis_tready unknown after reset");
+      if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1) report("m_axis_tvalid unknown after reset");
+
+      if (in_fire) begin
+        entry = stimulus[in_index];
+        if (entry[65]) begin
+          configs_seen = configs_seen + 1;
+        end else begin
+          if (first_particle_cycle < 0) begin
+            first_particle_cycle = cycle;
+            configs_seen = 0;
+          end
+          last_particle_cycle = cycle;
+          configs_in_window = configs_seen;
+          if (entry[66]) survivors = survivors + 1;
+        end
+        in_index = in_index + 1;
+        offer_valid = 0;
+        progress_cycles = 0;
+      end
+
+      if (out_fire) begin
+        progress_cycles = 0;
+        drain_cycles = 0;
+        beats_seen = beats_seen + 1;
+        if (exp_index >= segment_end) begin
+          report($sformatf("unexpected beat %016h last %0b after beat %0d of segment",
+                           m_axis_tdata, m_axis_tlast, exp_index - segment_start));
+        end else begin
+          entry = expected[exp_index];
+          if (m_axis_tdata !== entry[63:0] || m_axis_tlast !== entry[64])
+            report($sformatf("beat %0d (set %0d beat %0d): got %016h last %0b, expected %016h last %0b",
+                             exp_index - segment_start, (exp_index - segment_start) / BEATS_PER_SET,
+                             (exp_index - segment_start) % BEATS_PER_SET,
+                             m_axis_tdata, m_axis_tlast, entry[63:0], entry[64]));
+          exp_index = exp_index + 1;
+        end
+      end
+
+      // Output held while stalled
+      if (hold_valid && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== hold_data || m_axis_tlast !== hold_last))
+        report("m_axis beat changed or withdrawn while stalled");
+      hold_valid = (m_axis_tvalid === 1'b1) && !m_axis_tready;
+      hold_data = m_axis_tdata;
+      hold_last = m_axis_tlast;
+    end else begin
+      hold_valid = 0;
+    end
+    previous_in_reset = in_reset;
+
+    // Internal reset follows the third edge that samples rst_n
+    if (!rst_n) low_edges = low_edges + 1;
+    sync3 = sync2;
+    sync2 = sync1;
+    sync1 = rst_n;
+    entering = !sync3 && !in_reset;
+
+    // Reset asserted inside, so the tail is dropped and the first word after it is offered
+    if (entering) begin
+      if (started) begin
+        if (kind_of(expected[segment_end]) != KIND_RESET) begin
+          report("reset with no matching segment in the expected beats");
+        end else begin
+          exp_index = segment_end + 1;
+          segment_start = exp_index;
+          segment_end = find_segment_end(exp_index);
+        end
+      end
+      started = 1;
+      reset_entered = 1;
+      in_index = post_start;
+      offer_valid = kind_of(stimulus[in_index]) == KIND_WORD;
+      if (!offer_valid) report("no word to offer after reset");
+      hold_valid = 0;
+    end
+
+    // Reset sequence
+    case (reset_phase)
+      PHASE_WAIT: begin
+        if (exp_index - segment_start >= wait_beats) begin
+          if (wait_cycles > 0) begin
+            wait_cycles = wait_cycles - 1;
+          end else begin
+            rst_n_next = 1'b0;
+            low_edges = 0;
+            reset_entered = 0;
+            reset_phase = PHASE_LOW;
+          end
+        end
+      end
+      PHASE_LOW: begin
+        if (low_edges >= low_cycles) begin
+          rst_n_next = 1'b1;
+          reset_phase = PHASE_RELEASE;
+        end
+      end
+      PHASE_RELEASE: begin
+        if (rst_n && sync3 && reset_entered) reset_phase = PHASE_IDLE;
+      end
+      default: begin
+        if (started && !offer_valid && kind_of(stimulus[in_index]) == KIND_RESET) begin
+          entry = stimulus[in_index];
+          post_start = in_index + 1 + int'(entry[63:48]);
+          wait_cycles = int'(entry[47:32]);
+          wait_beats = int'(entry[31:16]);
+          low_cycles = int'(entry[15:0]);
+          if (low_cycles < 1) low_cycles = 1;
+          in_index = in_index + 1;
+          reset_phase = PHASE_WAIT;
+        end
+      end
+    endcase
+
+    // Next input word, with optional gaps
+    if (!offer_valid) begin
+      entry = stimulus[in_index];
+      can_offer = started && kind_of(entry) == KIND_WORD;
+      if (reset_phase != PHASE_IDLE && !reset_entered && in_index >= post_start) can_offer = 0;
+      if (reset_phase == PHASE_WAIT) can_offer = can_offer && in_index < post_start;
+      if (can_offer && gap_left > 0) begin
+        gap_left = gap_left - 1;
+        can_offer = 0;
+      end else if (can_offer && gap_percent > 0) begin
+        if (random_below(100) < long_gap_percent) gap_left = 20 + random_below(180);
+        else if (random_below(100) < gap_percent) can_offer = 0;
+      end
+      offer_valid = can_offer;
+    end
+    entry = stimulus[in_index];
+    s_axis_tvalid <= offer_valid;
+    s_axis_tdata <= offer_valid ? entry[63:0] : 64'h0;
+    s_axis_tuser <= offer_valid ? entry[65] : 1'b0;
+    s_axis_tlast <= offer_valid ? entry[64] : 1'b0;
+
+    // Output stalls
+    case (stall_mode)
+      1: begin
+        if (stall_left > 0) begin
+          stall_left = stall_left - 1;
+          m_axis_tready <= 1'b0;
+        end else if (go_left > 0) begin
+          go_left = go_left - 1;
+          m_axis_tready <= 1'b1;
+        end else begin
+          stall_left = 20 + random_below(400);
+          go_left = 10 + random_below(150);
+          m_axis_tready <= 1'b0;
+        end
+      end
+      2: m_axis_tready <= random_below(100) < 50;
+      3: begin
+        if (stall_left > 0) begin
+          stall_left = stall_left - 1;
+          m_axis_tready <= 1'b0;
+        end else begin
+          if (random_below(100) < 2) stall_left = 50 + random_below(250);
+          m_axis_tready <= random_below(100) >= 30;
+        end
+      end
+      default: m_axis_tready <= 1'b1;
+    endcase
+
+    // Drain, time-outs and the end of the run
+    progress_cycles = progress_cycles + 1;
+    if (started && reset_phase == PHASE_IDLE && !offer_valid && kind_of(stimulus[in_index]) == KIND_END) begin
+      if (exp_index == segment_end && kind_of(expected[segment_end]) == KIND_END) begin
+        quiet_cycles = quiet_cycles + 1;
+        if (quiet_cycles >= QUIET_CYCLES) finish_run();
+      end else if (kind_of(expected[segment_end]) != KIND_END) begin
+        report("stimulus ended before the last reset of the expected beats");
+        finish_run();
+      end else begin
+        if (m_axis_tready && !out_fire) drain_cycles = drain_cycles + 1;
+        if (drain_cycles >= DRAIN_LIMIT) begin
+          report($sformatf("time-out with %0d of %0d expected beats received",
+                           exp_index - segment_start, segment_end - segment_start));
+          finish_run();
+        end
+      end
+    end
+    if (progress_cycles >= PROGRESS_LIMIT) begin
+      report($sformatf("no transfer for %0d cycles (input word %0d, beat %0d)",
+                       PROGRESS_LIMIT, in_index, exp_index - segment_start));
+      finish_run();
+    end
+    if (cycle >= CYCLE_LIMIT) begin
+      report("watchdog: cycle limit reached");
+      finish_run();
+    end
+  end
+
+endmodule
