@@ -1,0 +1,106 @@
+# Sign-off runs, the checks of every landing and the floorplan check
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+CI_OUT := $(BUILD)/ci
+FUNCTION_CHECKS := lock,design,bench
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+RAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+TILE_RESULTS := $(BUILD)/cse_tile/results/asap7/cse_tile/base
+TOP_RESULTS := $(BUILD)/cse/results/asap7/cse/base
+TILE_PLACED := $(TILE_RESULTS)/3_3_place_gp.odb
+TOP_PLACED := $(TOP_RESULTS)/3_3_place_gp.odb
+TOP_SYNTH := $(TOP_RESULTS)/1_2_yosys.v
+TILE_LEF := $(BUILD)/cse_tile/views/cse_tile.lef
+FLOORPLAN_OUT := $(BUILD)/floorplan
+
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform-config $(PLATFORM_DIR)/config.mk
+FLOORPLAN_PENDING = $(if $(wildcard signoff/pending),--pending signoff/pending)
+FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
+
+.PHONY: ci signoff lock floorplan-tile floorplan-top floorplan-bad-case \
+        ci-tile-function ci-top-function ci-tile-flow ci-tile-early ci-top-early ci-floorplan-tile ci-floorplan-bad-case
+
+# Checks of every landing
+# Each step leaves a status file, so that one failure doesn't hide the others and the count at the end is complete.
+CI_STEPS := tile-function top-function tile-flow tile-early top-early floorplan-tile floorplan-bad-case
+
+ci: | $(BUILD)
+	rm -rf $(CI_OUT)
+	mkdir -p $(CI_OUT)
+	-$(MAKE) --no-print-directory -k -j 3 -O $(addprefix ci-,$(CI_STEPS))
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ "$$(cat $(CI_OUT)/$$step.status 2>/dev/null)" = pass ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$step (log $(CI_OUT)/$$step.log)"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+define ci_step
+	@if ( $(2) ) > $(CI_OUT)/$(1).log 2>&1; then echo pass > $(CI_OUT)/$(1).status; else echo fail > $(CI_OUT)/$(1).status; fi
+	@echo "== $(1)"
+	@if grep -qE '^(SIGNOFF|FLOORPLAN) ' $(CI_OUT)/$(1).log; then grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|FLOORPLAN) |^        ' $(CI_OUT)/$(1).log | head -n 80; else tail -n 30 $(CI_OUT)/$(1).log; fi
+	@echo "$(1): $$(cat $(CI_OUT)/$(1).status)"
+endef
+
+ci-tile-function:
+	$(call ci_step,tile-function,$(SIGNOFF) run signoff/cse_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CI_OUT)/signoff.cse_tile.function)
+
+ci-top-function:
+	$(call ci_step,top-function,$(SIGNOFF) run signoff/cse.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out $(CI_OUT)/signoff.cse.function)
+
+ci-tile-flow:
+	$(call ci_step,tile-flow,$(MAKE) --no-print-directory cse_tile-ci)
+
+ci-tile-early: ci-tile-flow
+	$(call ci_step,tile-early,$(SIGNOFF) run signoff/cse_tile.toml --early $(TILE_PLACED) -j $(SIGNOFF_CORES) --out $(CI_OUT)/signoff.cse_tile.early)
+
+# The top is placed only by a whole build, so every landing judges its synthesized netlist.
+# Its synthesis reads the tile's views, which come from the placed tile.
+ci-top-early: ci-tile-flow
+	$(call ci_step,top-early,$(MAKE) --no-print-directory cse_tile-views cse-synth && $(SIGNOFF) run signoff/cse.toml --early $(TOP_SYNTH) -j $(SIGNOFF_CORES) --out $(CI_OUT)/signoff.cse.early)
+
+ci-floorplan-tile: ci-tile-flow
+	$(call ci_step,floorplan-tile,$(MAKE) --no-print-directory floorplan-tile)
+
+ci-floorplan-bad-case:
+	$(call ci_step,floorplan-bad-case,$(MAKE) --no-print-directory floorplan-bad-case)
+
+# Floorplan and scan targets
+floorplan-tile: | $(BUILD)
+	mkdir -p $(FLOORPLAN_OUT)
+	ODB_FILE=$(TILE_PLACED) DEF_FILE=$(FLOORPLAN_OUT)/cse_tile.def openroad -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOORPLAN_OUT)/cse_tile.def.log
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_PENDING) --level tile --def $(FLOORPLAN_OUT)/cse_tile.def --config flow/cse_tile/config.mk --lef $(PLATFORM_LEFS)
+
+floorplan-top: | $(BUILD)
+	mkdir -p $(FLOORPLAN_OUT)
+	ODB_FILE=$(TOP_PLACED) DEF_FILE=$(FLOORPLAN_OUT)/cse.def openroad -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl > $(FLOORPLAN_OUT)/cse.def.log
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_PENDING) --level top --def $(FLOORPLAN_OUT)/cse.def --config flow/cse/config.mk --lef $(PLATFORM_LEFS) $(RAM_LEFS) $(TILE_LEF)
+
+# The bad case puts bcast_east_valid on the west edge, and the check must say so and fail.
+floorplan-bad-case:
+	@if $(FLOORPLAN_CHECK) --level tile --only pin_sides --def $(FLOORPLAN_BAD_CASE)/cse_tile.def \
+	    --config $(FLOORPLAN_BAD_CASE)/config.mk --lef $(PLATFORM_LEFS) > $(BUILD)/floorplan_bad_case.log 2>&1; then \
+	  cat $(BUILD)/floorplan_bad_case.log; echo "FAIL  the floorplan check passed its bad case"; exit 1; \
+	fi
+	@cat $(BUILD)/floorplan_bad_case.log
+	@grep -q "bcast_east_valid is on the west side, wanted east" $(BUILD)/floorplan_bad_case.log
+	@echo "PASS  the floorplan check failed its bad case for the planted fault"
+
+# Full sign-off, tile first, since the top's check 'levels' reads the tile's report
+signoff: | $(BUILD)
+	$(MAKE) --no-print-directory cse_tile-final cse_tile-views
+	$(MAKE) --no-print-directory cse-final
+	status=0; \
+	$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory floorplan-tile || status=1; \
+	$(MAKE) --no-print-directory floorplan-top || status=1; \
+	exit $$status
+
+lock:
+	$(SIGNOFF) lock
