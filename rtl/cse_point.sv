@@ -1,5 +1,3 @@
-// One grid point: distance test, exp(-r2) weight, charge product, accumulator and shadow
-//
 // The point adds the three squared axis distances that the tile shares among its points and
 // compares the sum with the cutoff squared. A match looks up exp(-r2) in the value and slope
 // table, interpolates on the fraction and multiplies by the charge, each multiplier split into
@@ -111,8 +109,8 @@ module cse_point (
 
   // Interpolation, round and subtract
   // The weight is value - rne(slope * fraction, 10). One carry chain gives the half-up result
-  // (value * 1024 + 511 - slope * fraction) >> 10, and an exact tie that rounded to odd is
-  // corrected by one more charge in the low partial product of the next stage.
+  // (value * 1024 + 511 - slope * fraction) >> 10. An exact tie that rounded to an odd step is
+  // corrected in the next stage, which adds the charge once more to the low partial product.
   logic [25:0] weight_sum;
   logic        weight_tie;
   logic        weight_match;

@@ -1,5 +1,3 @@
-// Tile of 2 x 2 x POINT_DEPTH grid points on the broadcast and drain chains
-//
 // Every cycle the tile registers one broadcast word, from the south edge at a row head and from
 // the west neighbour elsewhere, and passes it east. The word's distances to the tile's 2 + 2 +
 // POINT_DEPTH distinct point coordinates are squared once and shared by all points. Settings ride
