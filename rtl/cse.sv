@@ -1,4 +1,4 @@
-// Charge-spreading engine: the south strip and two rows of four tiles
+// Charge-spreading engine with its south strip and two rows of four tiles
 //
 // The strip takes particles and settings from s_axis, filters and scales them into two particle
 // banks, and replays each bank on one broadcast that reaches both row heads, the upper one through
@@ -68,9 +68,9 @@ module cse
 
   // Settings
   logic        origin_load;
-  logic        stage_scale [1:4];
-  logic        stage_cutoff [1:4];
-  logic [15:0] stage_value [1:4];
+  logic        stage_scale [1:5];
+  logic        stage_cutoff [1:5];
+  logic [15:0] stage_value [1:5];
   logic [47:0] origin;
   logic [15:0] multiply_scale;
   logic [16:0] reach_low;

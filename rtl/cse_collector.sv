@@ -1,4 +1,4 @@
-// Collector: drain capture, packing and result bank writes
+// Collector of both rows' drain words into the result banks
 //
 // Both rows drain in step, so the lower and upper row words of one cycle form a pair. Four pairs
 // fill one result bank word, pair j at bits 64j up and the lower row in the low half of each pair.

@@ -4,7 +4,7 @@
 // updated on the edge at which the word leaves the stage that reads it. The origin serves the
 // subtract, one scale the multiply, the reach bounds the reach test, and the last scale and cutoff
 // squared are those of the write stage, which a closing bank records. The cutoff squared is worked
-// out in three stages that follow the cutoff word down the pipeline.
+// out in four stages that follow the cutoff word down the pipeline.
 module cse_config
   import cse_pkg::*;
 (
@@ -13,9 +13,9 @@ module cse_config
 
   input  logic        origin_load,
   input  logic [47:0] origin_value,
-  input  logic        stage_scale [1:4],
-  input  logic        stage_cutoff [1:4],
-  input  logic [15:0] stage_value [1:4],
+  input  logic        stage_scale [1:5],
+  input  logic        stage_cutoff [1:5],
+  input  logic [15:0] stage_value [1:5],
 
   output logic [47:0] origin,
   output logic [15:0] multiply_scale,
@@ -46,39 +46,48 @@ module cse_config
     end
   end
 
-  // Reach test copies and bounds
-  logic [15:0] reach_scale;
+  // Reach bounds, for the test between stages 4 and 5. The scale multiples are taken one stage
+  // earlier, so that the bounds register sees a single add.
+  logic [19:0] reach_triple;
+  logic [19:0] reach_span;
   logic [15:0] reach_cutoff;
-  logic [15:0] reach_scale_next;
   logic [15:0] reach_cutoff_next;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reach_triple <= 20'(3 * RESET_SCALE);
+      reach_span <= 20'(Z_SPAN * RESET_SCALE);
+    end else if (stage_scale[3]) begin
+      reach_triple <= 20'(3 * stage_value[3]);
+      reach_span <= 20'(Z_SPAN * stage_value[3]);
+    end
+  end
+
   always_comb begin
-    reach_scale_next = stage_scale[3] ? stage_value[3] : reach_scale;
-    reach_cutoff_next = stage_cutoff[3] ? stage_value[3] : reach_cutoff;
+    reach_cutoff_next = stage_cutoff[4] ? stage_value[4] : reach_cutoff;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reach_scale <= RESET_SCALE;
       reach_cutoff <= RESET_CUTOFF;
       reach_low <= RESET_LOW;
       reach_high_xy <= RESET_HIGH_XY;
       reach_high_z <= RESET_HIGH_Z;
-    end else if (stage_scale[3] | stage_cutoff[3]) begin
-      reach_scale <= reach_scale_next;
+    end else if (stage_scale[4] | stage_cutoff[4]) begin
       reach_cutoff <= reach_cutoff_next;
       reach_low <= -{1'b0, reach_cutoff_next};
-      reach_high_xy <= 20'(3 * reach_scale_next) + {4'd0, reach_cutoff_next};
-      reach_high_z <= 20'(Z_SPAN * reach_scale_next) + {4'd0, reach_cutoff_next};
+      reach_high_xy <= reach_triple + {4'd0, reach_cutoff_next};
+      reach_high_z <= reach_span + {4'd0, reach_cutoff_next};
     end
   end
 
-  // Cutoff squared: partial products over the nibbles of the radius, sum, round and clamp
+  // Cutoff squared over four stages
   logic [19:0] square_partial [4];
+  logic [23:0] square_half [2];
   logic [31:0] square;
-  logic [15:0] cutoff_squared;
   logic        square_round_up;
   logic [19:0] square_rounded;
+  logic [15:0] cutoff_squared;
 
   always_ff @(posedge clk) begin
     if (stage_cutoff[1]) begin
@@ -90,10 +99,15 @@ module cse_config
 
   always_ff @(posedge clk) begin
     if (stage_cutoff[2]) begin
-      square <= {12'd0, square_partial[0]}
-              + {8'd0, square_partial[1], 4'd0}
-              + {4'd0, square_partial[2], 8'd0}
-              + {square_partial[3], 12'd0};
+      for (int half = 0; half < 2; half++) begin
+        square_half[half] <= {4'd0, square_partial[2*half]} + {square_partial[2*half + 1], 4'd0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_cutoff[3]) begin
+      square <= {8'd0, square_half[0]} + {square_half[1], 8'd0};
     end
   end
 
@@ -104,7 +118,7 @@ module cse_config
   end
 
   always_ff @(posedge clk) begin
-    if (stage_cutoff[3]) begin
+    if (stage_cutoff[4]) begin
       cutoff_squared <= (square_rounded > 20'h08000) ? 16'h8000 : square_rounded[15:0];
     end
   end
@@ -115,10 +129,10 @@ module cse_config
       last_scale <= RESET_SCALE;
       last_cutoff_squared <= RESET_CUTOFF_SQUARED;
     end else begin
-      if (stage_scale[4]) begin
-        last_scale <= stage_value[4];
+      if (stage_scale[5]) begin
+        last_scale <= stage_value[5];
       end
-      if (stage_cutoff[4]) begin
+      if (stage_cutoff[5]) begin
         last_cutoff_squared <= cutoff_squared;
       end
     end

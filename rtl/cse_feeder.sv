@@ -1,10 +1,10 @@
-// Feeder: subtract, scale, reach test and particle bank write
+// Feeder from the input queue to the particle banks
 //
-// A word popped from the input queue passes subtract, two multiply stages and the reach test, and
-// survivors are written into the fill bank at the last stage, in stream order. Configuration words
-// ride the same pipeline so that every stage meets the settings in stream position, and a closing
-// word or a full bank hands the bank over to the replay. The head is popped only when, should it
-// be a surviving particle, its bank will be free of replay reads by the cycle it is written.
+// A word popped from the input queue passes subtract, three multiply stages and the reach test,
+// and survivors are written into the fill bank at the last stage, in stream order. Configuration
+// words ride the same pipeline so that every stage meets the settings in stream position, and a
+// closing word or a full bank hands the bank over to the replay. The head is popped only when,
+// should it be a surviving particle, its bank will be free of replay reads by the cycle it is written.
 module cse_feeder
   import cse_pkg::*;
 (
@@ -23,9 +23,9 @@ module cse_feeder
   input  logic [19:0] reach_high_xy,
   input  logic [19:0] reach_high_z,
   output logic        origin_load,
-  output logic        stage_scale [1:4],
-  output logic        stage_cutoff [1:4],
-  output logic [15:0] stage_value [1:4],
+  output logic        stage_scale [1:5],
+  output logic        stage_cutoff [1:5],
+  output logic [15:0] stage_value [1:5],
 
   input  logic [1:0]  bank_writable,
   output logic        fill_bank,
@@ -60,24 +60,24 @@ module cse_feeder
     in_reach = ($signed(product) >= $signed({{8{low[16]}}, low, 8'd0})) & ($signed(product) <= $signed({5'd0, high, 8'd0}));
   endfunction
 
-  // Pipeline tags, stage 1 to 4
-  logic [4:1] stage_valid;
-  logic [4:1] stage_particle;
-  logic [4:1] stage_last;
-  logic [4:1] stage_closes;
-  logic [4:1] scale_tag;
-  logic [4:1] cutoff_tag;
+  // Pipeline tags of stages 1 to 5, ahead of the write stage
+  logic [5:1] stage_valid;
+  logic [5:1] stage_particle;
+  logic [5:1] stage_last;
+  logic [5:1] stage_closes;
+  logic [5:1] scale_tag;
+  logic [5:1] cutoff_tag;
 
   always_comb begin
-    for (int stage = 1; stage <= 4; stage++) begin
+    for (int stage = 1; stage <= 5; stage++) begin
       stage_scale[stage] = scale_tag[stage];
       stage_cutoff[stage] = cutoff_tag[stage];
     end
   end
 
   // Set tracking in stream order at the queue head
-  logic stream_open;
-  logic head_closes;
+  logic       stream_open;
+  logic       head_closes;
   logic [3:0] head_select;
 
   always_comb begin
@@ -86,64 +86,46 @@ module cse_feeder
     origin_load = head_pop & head_config & (head_select == SELECT_ORIGIN);
   end
 
-  // Stage 1: offsets from the origin
-  logic [16:0] offset [3];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_open <= 1'b0;
-      stage_valid[1] <= 1'b0;
-      stage_particle[1] <= 1'b0;
-      stage_last[1] <= 1'b0;
-      stage_closes[1] <= 1'b0;
-      scale_tag[1] <= 1'b0;
-      cutoff_tag[1] <= 1'b0;
+      stage_valid <= '0;
+      stage_particle <= '0;
+      stage_last <= '0;
+      stage_closes <= '0;
+      scale_tag <= '0;
+      cutoff_tag <= '0;
     end else begin
       if (head_pop) begin
         stream_open <= !head_config & !head_last;
       end
-      stage_valid[1] <= head_pop;
-      stage_particle[1] <= head_pop & !head_config;
-      stage_last[1] <= head_pop & !head_config & head_last;
-      stage_closes[1] <= head_pop & head_closes;
-      scale_tag[1] <= head_pop & head_config & (head_select == SELECT_SCALE);
-      cutoff_tag[1] <= head_pop & head_config & (head_select == SELECT_CUTOFF);
+      stage_valid <= {stage_valid[4:1], head_pop};
+      stage_particle <= {stage_particle[4:1], head_pop & !head_config};
+      stage_last <= {stage_last[4:1], head_pop & !head_config & head_last};
+      stage_closes <= {stage_closes[4:1], head_pop & head_closes};
+      scale_tag <= {scale_tag[4:1], head_pop & head_config & (head_select == SELECT_SCALE)};
+      cutoff_tag <= {cutoff_tag[4:1], head_pop & head_config & (head_select == SELECT_CUTOFF)};
     end
   end
+
+  // Charge, or the setting of a configuration word
+  always_ff @(posedge clk) begin
+    stage_value[1] <= head_config ? head_data[15:0] : head_data[63:48];
+    for (int stage = 2; stage <= 5; stage++) begin
+      stage_value[stage] <= stage_value[stage - 1];
+    end
+  end
+
+  // Stage 1, offsets from the origin in signed Q9.8
+  logic [16:0] offset [3];
 
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 3; axis++) begin
       offset[axis] <= {1'b0, head_data[16*axis +: 16]} - {1'b0, origin[16*axis +: 16]};
     end
-    stage_value[1] <= head_config ? head_data[15:0] : head_data[63:48];
   end
 
-  // Tags of stages 2 to 4
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid[4:2] <= 3'd0;
-      stage_particle[4:2] <= 3'd0;
-      stage_last[4:2] <= 3'd0;
-      stage_closes[4:2] <= 3'd0;
-      scale_tag[4:2] <= 3'd0;
-      cutoff_tag[4:2] <= 3'd0;
-    end else begin
-      stage_valid[4:2] <= stage_valid[3:1];
-      stage_particle[4:2] <= stage_particle[3:1];
-      stage_last[4:2] <= stage_last[3:1];
-      stage_closes[4:2] <= stage_closes[3:1];
-      scale_tag[4:2] <= scale_tag[3:1];
-      cutoff_tag[4:2] <= cutoff_tag[3:1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_value[2] <= stage_value[1];
-    stage_value[3] <= stage_value[2];
-    stage_value[4] <= stage_value[3];
-  end
-
-  // Stage 2: partial products over the four nibbles of the scale
+  // Stage 2, partial products over the four nibbles of the scale
   logic [20:0] partial [3][4];
 
   always_ff @(posedge clk) begin
@@ -154,19 +136,28 @@ module cse_feeder
     end
   end
 
-  // Stage 3: scaled offsets, signed Q13.20
+  // Stage 3, products over the two bytes of the scale
+  logic [24:0] byte_product [3][2];
+
+  always_ff @(posedge clk) begin
+    for (int axis = 0; axis < 3; axis++) begin
+      for (int half = 0; half < 2; half++) begin
+        byte_product[axis][half] <= {{4{partial[axis][2*half][20]}}, partial[axis][2*half]}
+                                  + {partial[axis][2*half + 1], 4'd0};
+      end
+    end
+  end
+
+  // Stage 4, scaled offsets in signed Q13.20
   logic [32:0] scaled [3];
 
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 3; axis++) begin
-      scaled[axis] <= {{12{partial[axis][0][20]}}, partial[axis][0]}
-                    + {{8{partial[axis][1][20]}}, partial[axis][1], 4'd0}
-                    + {{4{partial[axis][2][20]}}, partial[axis][2], 8'd0}
-                    + {partial[axis][3], 12'd0};
+      scaled[axis] <= {{8{byte_product[axis][0][24]}}, byte_product[axis][0]} + {byte_product[axis][1], 8'd0};
     end
   end
 
-  // Stage 4: reach test and narrowing
+  // Stage 5, reach test and narrowing
   logic        survive;
   logic [47:0] offsets_narrow;
 
@@ -174,7 +165,7 @@ module cse_feeder
     if (!rst_n) begin
       survive <= 1'b0;
     end else begin
-      survive <= stage_particle[3]
+      survive <= stage_particle[4]
                & in_reach(scaled[0], reach_low, reach_high_xy)
                & in_reach(scaled[1], reach_low, reach_high_xy)
                & in_reach(scaled[2], reach_low, reach_high_z);
@@ -193,13 +184,13 @@ module cse_feeder
 
   always_comb begin
     full = survive & (fill_count == 8'(PARTICLE_DEPTH - 1));
-    close = stage_closes[4] | full;
+    close = stage_closes[5] | full;
     close_bank = fill_bank;
     close_count = {1'b0, fill_count} + {8'd0, survive};
-    close_flag = stage_closes[4];
+    close_flag = stage_closes[5];
   end
 
-  // Stage 5: particle bank write
+  // Stage 6, particle bank write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable <= 2'b00;
@@ -215,22 +206,22 @@ module cse_feeder
       end else if (survive) begin
         fill_count <= fill_count + 8'd1;
       end
-      if (stage_valid[4]) begin
-        set_open <= stage_particle[4] & !stage_last[4];
+      if (stage_valid[5]) begin
+        set_open <= stage_particle[5] & !stage_last[5];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     write_address <= fill_count;
-    write_data <= {stage_value[4], offsets_narrow};
+    write_data <= {stage_value[5], offsets_narrow};
   end
 
-  // Acceptance. Words in stages 1 to 4 may close the fill bank before the head is written: a
-  // closing word always does, and a particle may fill it. The head goes to the fill bank, or to
-  // the other one after one close, and two closes ahead of it stall the queue.
-  logic [4:1] particle_ahead;
-  logic [4:1] close_behind;
+  // Acceptance. Words in stages 1 to 5 may close the fill bank before the head is written, a
+  // closing word always and a particle when it fills the bank. The head goes to the fill bank, or
+  // to the other one after one close, and two closes ahead of it stall the queue.
+  logic [5:1] particle_ahead;
+  logic [5:1] close_behind;
   logic [2:0] closes_ahead;
   logic [2:0] particles_ahead;
   logic [2:0] particles_before_close;
@@ -239,15 +230,16 @@ module cse_feeder
   logic       accept;
 
   always_comb begin
-    particle_ahead = {survive, stage_particle[3:1]};
+    particle_ahead = {survive, stage_particle[4:1]};
     close_behind[1] = 1'b0;
     close_behind[2] = stage_closes[1];
-    close_behind[3] = stage_closes[1] | stage_closes[2];
-    close_behind[4] = stage_closes[1] | stage_closes[2] | stage_closes[3];
+    close_behind[3] = |stage_closes[2:1];
+    close_behind[4] = |stage_closes[3:1];
+    close_behind[5] = |stage_closes[4:1];
     closes_ahead = 3'd0;
     particles_ahead = 3'd0;
     particles_before_close = 3'd0;
-    for (int stage = 1; stage <= 4; stage++) begin
+    for (int stage = 1; stage <= 5; stage++) begin
       closes_ahead = closes_ahead + {2'd0, stage_closes[stage]};
       particles_ahead = particles_ahead + {2'd0, particle_ahead[stage]};
       particles_before_close = particles_before_close + {2'd0, particle_ahead[stage] & close_behind[stage]};

@@ -1,12 +1,12 @@
-// Replay: bank state, pass admission and the broadcast driver
+// Replay of the particle banks onto the broadcast
 //
 // Closed banks are replayed in the order they closed, one word a cycle, through the read address
 // register, the SRAM, the read data register and the broadcast driver register. A pass starts with
-// a configuration word when its settings differ from the last ones broadcast, and that word goes
-// out early, while the bank still fills, once the settings of the bank can no longer change. A
-// flagged pass needs a free result slot, reserved at admission, and its flagged word waits until
-// FLAG_SPACING cycles after the previous one. Nothing else stalls a pass, so the remaining reads
-// of a bank are known exactly, and the feeder may write a bank once they end in time.
+// a configuration word when its settings differ from the last ones broadcast, and that word may go
+// out while the bank still fills, once its settings are fixed. A flagged pass needs a free result
+// slot, reserved at admission, and its flagged word waits until FLAG_SPACING cycles after the
+// previous one. Nothing else stalls a pass, so the feeder can count the remaining reads of a bank
+// exactly and write it once they end in time.
 module cse_replay
   import cse_pkg::*;
 (
@@ -37,9 +37,9 @@ module cse_replay
 
   localparam int RESULT_SLOTS = 2 * SLOTS_PER_BANK;
 
-  // A word popped from the input queue is written five cycles later, so the last read of its bank
-  // must be issued within four.
-  localparam int WRITE_LEAD = 4;
+  // A word popped from the input queue is written six cycles later, so the last read of its bank
+  // must be sent within five.
+  localparam int READ_WINDOW = 5;
 
   // Bank records
   logic [1:0]  bank_closed;
@@ -61,10 +61,10 @@ module cse_replay
   logic [15:0] sent_scale;
   logic [15:0] sent_cutoff_squared;
 
-  // Issue, cycle 0
-  logic        issue_config;
-  logic        issue_flag_word;
-  logic        issue_last;
+  // Item in the read address register
+  logic        item_config;
+  logic        item_flag_word;
+  logic        item_last;
 
   // Settings of the next pass
   logic        settled;
@@ -192,29 +192,29 @@ module cse_replay
     end
   end
 
-  // Writes may start once the running pass has issued its last read of the bank
+  // Writes may start once the running pass has sent its last read of the bank
   logic finishing;
 
   always_comb begin
-    finishing = (remaining <= 9'(WRITE_LEAD)) & (!pass_flag | (since_flag >= 6'(FLAG_SPACING - WRITE_LEAD + 1)));
+    finishing = (remaining <= 9'(READ_WINDOW)) & (!pass_flag | (since_flag >= 6'(FLAG_SPACING - READ_WINDOW + 1)));
     for (int bank = 0; bank < 2; bank++) begin
       bank_writable[bank] = !bank_closed[bank] & (!bank_replay[bank] | finishing);
     end
   end
 
-  // Cycle 0: read address register
+  // Read address register, cycle 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_enable <= 2'b00;
-      issue_config <= 1'b0;
-      issue_flag_word <= 1'b0;
-      issue_last <= 1'b0;
+      item_config <= 1'b0;
+      item_flag_word <= 1'b0;
+      item_last <= 1'b0;
     end else begin
       read_enable[0] <= send_read & !current_bank;
       read_enable[1] <= send_read & current_bank;
-      issue_config <= send_config;
-      issue_flag_word <= send_flag_word;
-      issue_last <= send_last;
+      item_config <= send_config;
+      item_flag_word <= send_flag_word;
+      item_last <= send_last;
     end
   end
 
@@ -222,7 +222,7 @@ module cse_replay
     read_address <= current_address;
   end
 
-  // Cycle 1: SRAM read
+  // SRAM read, cycle 1
   logic [1:0]  tag_read;
   logic        tag_config;
   logic        tag_flag_word;
@@ -237,19 +237,19 @@ module cse_replay
       tag_last <= 1'b0;
     end else begin
       tag_read <= read_enable;
-      tag_config <= issue_config;
-      tag_flag_word <= issue_flag_word;
-      tag_last <= issue_last;
+      tag_config <= item_config;
+      tag_flag_word <= item_flag_word;
+      tag_last <= item_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_config) begin
+    if (item_config) begin
       tag_settings <= {sent_cutoff_squared, sent_scale};
     end
   end
 
-  // Cycle 2: read data register
+  // Read data register, cycle 2
   logic [63:0] word_data;
   logic        word_valid;
   logic        word_config;
@@ -273,7 +273,7 @@ module cse_replay
                | ({64{tag_config}} & {32'd0, tag_settings});
   end
 
-  // Cycle 3: broadcast driver register
+  // Broadcast driver register, cycle 3
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bcast_valid <= 1'b0;

@@ -1,4 +1,4 @@
-// Streamer: result bank reads and the output stream
+// Streamer from the result banks to m_axis
 //
 // Complete sets are read in order, one 256-bit word at a time, into a holding register and then a
 // word register that is sent as four 64-bit beats. At most two words are held or in flight, which
@@ -78,7 +78,7 @@ module cse_streamer
     output_load = !m_axis_tvalid | m_axis_tready;
   end
 
-  // Read issue
+  // Read requests
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       complete_sets <= 5'd0;
@@ -145,7 +145,7 @@ module cse_streamer
     end
   end
 
-  // Output skid buffer; valid follows the synchroniser, so it is low in every cycle of internal reset
+  // Output skid buffer. Valid follows the synchroniser, so it is low in every cycle of internal reset.
   always_ff @(posedge clk) begin
     if (!rst_n | !synced_n) begin
       m_axis_tvalid <= 1'b0;
