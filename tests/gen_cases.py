@@ -540,6 +540,22 @@ def reset_drain():
     stream.set_of(7)
     stream.set_scale(0x0E00)
     stream.set_of(33)
+
+    # Short resets in the middle of a pass, first for the two-cycle minimum and then for a single
+    # sampled low, which still gives one edge of internal reset. At half scale every particle near
+    # the block centre matches all 64 points, so the products left in the point pipelines must not
+    # reach the accumulators once the reset ends.
+    for low in (2, 1):
+        stream.set_origin(0x0400, 0x0400, 0x0400)
+        stream.set_scale(0x0800)
+        for number in range(256):
+            jitter = [stream.rng.randint(-0x20, 0x20) for _ in range(3)]
+            stream.offset(0x180 + jitter[0], 0x180 + jitter[1], 0x180 + jitter[2], stream.charge(),
+                          last=int(number == 255))
+        stream.reset(wait=100, low=low)
+        stream.after_reset()
+        stream.set_of(9)
+        stream.set_of(2)
     return stream
 
 
