@@ -43,6 +43,18 @@ def render():
         "    return entry;",
         "  endfunction",
         "",
+        "  // Three times each slope, for the radix-4 interpolation",
+        "  function automatic logic [17:0] exp_slope_triple(input logic [4:0] index);",
+        "    logic [17:0] triple;",
+        "    case (index)",
+    ]
+    for index in range(ENTRIES):
+        lines.append(f"      5'd{index}: triple = 18'd{3 * SLOPE[index]};")
+    lines += [
+        "    endcase",
+        "    return triple;",
+        "  endfunction",
+        "",
         "endpackage",
         "",
     ]

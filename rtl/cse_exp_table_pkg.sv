@@ -41,4 +41,44 @@ package cse_exp_table_pkg;
     return entry;
   endfunction
 
+  // Three times each slope, for the radix-4 interpolation
+  function automatic logic [17:0] exp_slope_triple(input logic [4:0] index);
+    logic [17:0] triple;
+    case (index)
+      5'd0: triple = 18'd43488;
+      5'd1: triple = 18'd33867;
+      5'd2: triple = 18'd26379;
+      5'd3: triple = 18'd20544;
+      5'd4: triple = 18'd15999;
+      5'd5: triple = 18'd12459;
+      5'd6: triple = 18'd9705;
+      5'd7: triple = 18'd7557;
+      5'd8: triple = 18'd5886;
+      5'd9: triple = 18'd4581;
+      5'd10: triple = 18'd3570;
+      5'd11: triple = 18'd2781;
+      5'd12: triple = 18'd2166;
+      5'd13: triple = 18'd1686;
+      5'd14: triple = 18'd1314;
+      5'd15: triple = 18'd1023;
+      5'd16: triple = 18'd795;
+      5'd17: triple = 18'd621;
+      5'd18: triple = 18'd483;
+      5'd19: triple = 18'd375;
+      5'd20: triple = 18'd294;
+      5'd21: triple = 18'd228;
+      5'd22: triple = 18'd177;
+      5'd23: triple = 18'd141;
+      5'd24: triple = 18'd105;
+      5'd25: triple = 18'd84;
+      5'd26: triple = 18'd66;
+      5'd27: triple = 18'd51;
+      5'd28: triple = 18'd39;
+      5'd29: triple = 18'd33;
+      5'd30: triple = 18'd24;
+      5'd31: triple = 18'd18;
+    endcase
+    return triple;
+  endfunction
+
 endpackage

@@ -125,7 +125,7 @@ module cse_tile
 
   logic        stage_particle [1:STAGES];
   logic        stage_last [1:STAGES];
-  logic        stage_config [1:3];
+  logic        stage_config [1:4];
   logic [15:0] stage_charge [1:7];
 
   always_ff @(posedge clk) begin
@@ -134,7 +134,7 @@ module cse_tile
         stage_particle[stage] <= 1'b0;
         stage_last[stage] <= 1'b0;
       end
-      for (int stage = 1; stage <= 3; stage++) begin
+      for (int stage = 1; stage <= 4; stage++) begin
         stage_config[stage] <= 1'b0;
       end
     end else begin
@@ -145,7 +145,7 @@ module cse_tile
         stage_particle[stage] <= stage_particle[stage - 1];
         stage_last[stage] <= stage_last[stage - 1];
       end
-      for (int stage = 2; stage <= 3; stage++) begin
+      for (int stage = 2; stage <= 4; stage++) begin
         stage_config[stage] <= stage_config[stage - 1];
       end
     end
@@ -162,6 +162,18 @@ module cse_tile
     end
   end
 
+  // Three times the charge for the product stage of every point
+  logic signed [15:0] charge_before_product;
+  logic signed [17:0] charge_triple;
+
+  always_comb begin
+    charge_before_product = stage_charge[6];
+  end
+
+  always_ff @(posedge clk) begin
+    charge_triple <= 18'(charge_before_product) * 18'sd3;
+  end
+
   // Point positions
   logic [15:0] scale_source;
   logic [14:0] position [COORDINATES];
@@ -175,18 +187,29 @@ module cse_tile
   end
 
   // g = min(k * scale, 32767), with k at most 2 * POINT_DEPTH - 1
+  // The clamp compares the scale with a constant per k, beside the adder rather than after it.
   for (genvar coordinate = 0; coordinate < COORDINATES; coordinate++) begin : g_position
     logic [2:0]  index;
-    logic [18:0] product;
+    logic [14:0] product;
+    logic        overflow;
 
     assign index = coordinate_index[coordinate];
-    assign product = (index[0] ? {3'd0, scale_source} : 19'd0)
-                   + (index[1] ? {2'd0, scale_source, 1'b0} : 19'd0)
-                   + (index[2] ? {1'd0, scale_source, 2'b0} : 19'd0);
+    assign product = (index[0] ? scale_source[14:0] : 15'd0)
+                   + (index[1] ? {scale_source[13:0], 1'b0} : 15'd0)
+                   + (index[2] ? {scale_source[12:0], 2'b0} : 15'd0);
+
+    always_comb begin
+      overflow = 1'b0;
+      for (int multiple = 1; multiple < 8; multiple++) begin
+        if (index == 3'(multiple)) begin
+          overflow = scale_source > 16'(32767 / multiple);
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n || (word_valid && word_config)) begin
-        if (product[18:15] != 4'd0) begin
+        if (overflow) begin
           position[coordinate] <= 15'h7fff;
         end else begin
           position[coordinate] <= product[14:0];
@@ -262,8 +285,8 @@ module cse_tile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cutoff_squared <= RESET_CUTOFF_SQUARED;
-    end else if (stage_config[3]) begin
-      cutoff_squared <= stage_charge[3];
+    end else if (stage_config[4]) begin
+      cutoff_squared <= stage_charge[4];
     end
   end
 
@@ -285,9 +308,10 @@ module cse_tile
       .square_x       (square[point % 2]),
       .square_y       (square[2 + (point / 2) % 2]),
       .square_z       (square[4 + point / 4]),
-      .compare_valid  (stage_particle[3]),
+      .table_valid    (stage_particle[4]),
       .cutoff_squared (cutoff_squared),
       .charge         (stage_charge[7]),
+      .charge_triple  (charge_triple),
       .swap           (stage_last[9]),
       .shift          (shift),
       .east_result    (chain_data[point + 1]),
