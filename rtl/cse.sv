@@ -97,44 +97,56 @@ module cse
   );
 
   // Feeder
-  logic [1:0]  bank_writable;
-  logic        fill_bank;
-  logic        set_open;
-  logic        close;
-  logic        close_bank;
-  logic [8:0]  close_count;
-  logic        close_flag;
-  logic [1:0]  particle_write_enable;
-  logic [7:0]  particle_write_address;
-  logic [63:0] particle_write_data;
+  logic [1:0]              bank_writable;
+  logic                    replay_ending;
+  logic                    replay_may_end;
+  logic                    fill_bank;
+  logic                    close;
+  logic [8:0]              close_count;
+  logic [SEGMENT_BITS-1:0] close_last_segment;
+  logic [SEGMENT_BITS:0]   close_flags;
+  logic                    segment_write;
+  logic [SEGMENT_BITS-1:0] segment_index;
+  logic                    segment_flag;
+  logic                    segment_differs;
+  logic [1:0]              particle_write_enable;
+  logic [7:0]              particle_write_address;
+  logic [63:0]             particle_write_data;
 
   cse_feeder u_feeder (
-    .clk            (clk),
-    .rst_n          (reset_n),
-    .head_valid     (head_valid),
-    .head_data      (head_data),
-    .head_config    (head_config),
-    .head_last      (head_last),
-    .head_pop       (head_pop),
-    .origin         (origin),
-    .multiply_scale (multiply_scale),
-    .reach_low      (reach_low),
-    .reach_high_xy  (reach_high_xy),
-    .reach_high_z   (reach_high_z),
-    .origin_load    (origin_load),
-    .stage_scale    (stage_scale),
-    .stage_cutoff   (stage_cutoff),
-    .stage_value    (stage_value),
-    .bank_writable  (bank_writable),
-    .fill_bank      (fill_bank),
-    .set_open       (set_open),
-    .close          (close),
-    .close_bank     (close_bank),
-    .close_count    (close_count),
-    .close_flag     (close_flag),
-    .write_enable   (particle_write_enable),
-    .write_address  (particle_write_address),
-    .write_data     (particle_write_data)
+    .clk                 (clk),
+    .rst_n               (reset_n),
+    .head_valid          (head_valid),
+    .head_data           (head_data),
+    .head_config         (head_config),
+    .head_last           (head_last),
+    .head_pop            (head_pop),
+    .origin              (origin),
+    .multiply_scale      (multiply_scale),
+    .reach_low           (reach_low),
+    .reach_high_xy       (reach_high_xy),
+    .reach_high_z        (reach_high_z),
+    .origin_load         (origin_load),
+    .stage_scale         (stage_scale),
+    .stage_cutoff        (stage_cutoff),
+    .stage_value         (stage_value),
+    .bank_writable       (bank_writable),
+    .replay_ending       (replay_ending),
+    .replay_may_end      (replay_may_end),
+    .fill_bank           (fill_bank),
+    .close               (close),
+    .close_count         (close_count),
+    .close_last_segment  (close_last_segment),
+    .close_flags         (close_flags),
+    .last_scale          (last_scale),
+    .last_cutoff_squared (last_cutoff_squared),
+    .segment_write       (segment_write),
+    .segment_index       (segment_index),
+    .segment_flag        (segment_flag),
+    .segment_differs     (segment_differs),
+    .write_enable        (particle_write_enable),
+    .write_address       (particle_write_address),
+    .write_data          (particle_write_data)
   );
 
   // Particle banks
@@ -172,15 +184,20 @@ module cse
   cse_replay u_replay (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .fill_bank           (fill_bank),
+    .segment_write       (segment_write),
+    .segment_index       (segment_index),
+    .segment_flag        (segment_flag),
+    .segment_differs     (segment_differs),
     .close               (close),
-    .close_bank          (close_bank),
     .close_count         (close_count),
-    .close_flag          (close_flag),
+    .close_last_segment  (close_last_segment),
+    .close_flags         (close_flags),
     .last_scale          (last_scale),
     .last_cutoff_squared (last_cutoff_squared),
-    .fill_bank           (fill_bank),
-    .set_open            (set_open),
     .bank_writable       (bank_writable),
+    .ending              (replay_ending),
+    .may_end             (replay_may_end),
     .slot_release        (slot_release),
     .read_enable         (particle_read_enable),
     .read_address        (particle_read_address),

@@ -2,9 +2,11 @@
 //
 // A word popped from the input queue passes subtract, three multiply stages and the reach test,
 // and survivors are written into the fill bank at the last stage, in stream order. Configuration
-// words ride the same pipeline so that every stage meets the settings in stream position, and a
-// closing word or a full bank hands the bank over to the replay. The head is popped only when,
-// should it be a surviving particle, its bank will be free of replay reads by the cycle it is written.
+// words ride the same pipeline so that every stage meets the settings in stream position. A bank
+// may hold the end of one set and the start of the next, and it is handed to the replay when it is
+// full, when its table of set ends is full, or as soon as the replay would otherwise run dry. The
+// head is popped only when, should it be a surviving particle, its bank will be free of replay
+// reads by the cycle it is written.
 module cse_feeder
   import cse_pkg::*;
 (
@@ -28,12 +30,19 @@ module cse_feeder
   output logic [15:0] stage_value [1:5],
 
   input  logic [1:0]  bank_writable,
+  input  logic        replay_ending,
+  input  logic        replay_may_end,
   output logic        fill_bank,
-  output logic        set_open,
   output logic        close,
-  output logic        close_bank,
   output logic [8:0]  close_count,
-  output logic        close_flag,
+  output logic [SEGMENT_BITS-1:0] close_last_segment,
+  output logic [SEGMENT_BITS:0]   close_flags,
+  input  logic [15:0] last_scale,
+  input  logic [15:0] last_cutoff_squared,
+  output logic        segment_write,
+  output logic [SEGMENT_BITS-1:0] segment_index,
+  output logic        segment_flag,
+  output logic        segment_differs,
 
   output logic [1:0]  write_enable,
   output logic [7:0]  write_address,
@@ -61,9 +70,7 @@ module cse_feeder
   endfunction
 
   // Pipeline tags of stages 1 to 5, ahead of the write stage
-  logic [5:1] stage_valid;
-  logic [5:1] stage_particle;
-  logic [5:1] stage_last;
+  logic [4:1] stage_particle;
   logic [5:1] stage_closes;
   logic [5:1] scale_tag;
   logic [5:1] cutoff_tag;
@@ -89,9 +96,7 @@ module cse_feeder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_open <= 1'b0;
-      stage_valid <= '0;
       stage_particle <= '0;
-      stage_last <= '0;
       stage_closes <= '0;
       scale_tag <= '0;
       cutoff_tag <= '0;
@@ -99,9 +104,7 @@ module cse_feeder
       if (head_pop) begin
         stream_open <= !head_config & !head_last;
       end
-      stage_valid <= {stage_valid[4:1], head_pop};
-      stage_particle <= {stage_particle[4:1], head_pop & !head_config};
-      stage_last <= {stage_last[4:1], head_pop & !head_config & head_last};
+      stage_particle <= {stage_particle[3:1], head_pop & !head_config};
       stage_closes <= {stage_closes[4:1], head_pop & head_closes};
       scale_tag <= {scale_tag[4:1], head_pop & head_config & (head_select == SELECT_SCALE)};
       cutoff_tag <= {cutoff_tag[4:1], head_pop & head_config & (head_select == SELECT_CUTOFF)};
@@ -178,16 +181,49 @@ module cse_feeder
     end
   end
 
-  // Bank close at the write stage
-  logic [7:0] fill_count;
-  logic       full;
+  // Bank close at the write stage. A set end takes the next entry of the bank's table, and the part
+  // of an open set written so far is kept in the entry after it, rewritten with every survivor, in
+  // case the bank closes before the set ends. Besides a full bank or a full table, a bank that holds
+  // anything closes as soon as the replay has nothing else to read.
+  logic [7:0]              fill_count;
+  logic [SEGMENT_BITS-1:0] set_ends;
+  logic                    open_part;
+  logic                    full;
+  logic                    table_full;
+  logic                    holds;
+  logic                    tail;
 
   always_comb begin
-    full = survive & (fill_count == 8'(PARTICLE_DEPTH - 1));
-    close = stage_closes[5] | full;
-    close_bank = fill_bank;
     close_count = {1'b0, fill_count} + {8'd0, survive};
-    close_flag = stage_closes[5];
+    full = survive & (fill_count == 8'(PARTICLE_DEPTH - 1));
+    table_full = stage_closes[5] & (set_ends == SEGMENT_BITS'(SEGMENTS_PER_BANK - 1));
+    holds = (fill_count != 8'd0) | (set_ends != '0) | survive | stage_closes[5];
+    close = full | table_full | (replay_ending & holds);
+    tail = !stage_closes[5] & (open_part | survive);
+    segment_write = survive | stage_closes[5];
+    segment_index = set_ends;
+    segment_flag = stage_closes[5];
+    close_last_segment = (stage_closes[5] | tail) ? set_ends : set_ends - 1'b1;
+    close_flags = {1'b0, set_ends} + {{SEGMENT_BITS{1'b0}}, stage_closes[5]};
+  end
+
+  // Settings of the segment before in replay order. Every segment leaves its settings on the
+  // broadcast, so a segment needs a configuration word exactly when its own differ from these.
+  logic [15:0] previous_scale;
+  logic [15:0] previous_cutoff_squared;
+
+  always_comb begin
+    segment_differs = (last_scale != previous_scale) | (last_cutoff_squared != previous_cutoff_squared);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_scale <= RESET_SCALE;
+      previous_cutoff_squared <= RESET_CUTOFF_SQUARED;
+    end else if (stage_closes[5] | (close & tail)) begin
+      previous_scale <= last_scale;
+      previous_cutoff_squared <= last_cutoff_squared;
+    end
   end
 
   // Stage 6, particle bank write
@@ -196,18 +232,24 @@ module cse_feeder
       write_enable <= 2'b00;
       fill_bank <= 1'b0;
       fill_count <= 8'd0;
-      set_open <= 1'b0;
+      set_ends <= '0;
+      open_part <= 1'b0;
     end else begin
       write_enable[0] <= survive & !fill_bank;
       write_enable[1] <= survive & fill_bank;
       if (close) begin
         fill_bank <= !fill_bank;
         fill_count <= 8'd0;
-      end else if (survive) begin
-        fill_count <= fill_count + 8'd1;
-      end
-      if (stage_valid[5]) begin
-        set_open <= stage_particle[5] & !stage_last[5];
+        set_ends <= '0;
+        open_part <= 1'b0;
+      end else begin
+        if (survive) begin
+          fill_count <= fill_count + 8'd1;
+        end
+        if (stage_closes[5]) begin
+          set_ends <= set_ends + 1'b1;
+        end
+        open_part <= tail;
       end
     end
   end
@@ -217,39 +259,39 @@ module cse_feeder
     write_data <= {stage_value[5], offsets_narrow};
   end
 
-  // Acceptance. Words in stages 1 to 5 may close the fill bank before the head is written, a
-  // closing word always and a particle when it fills the bank. The head goes to the fill bank, or
-  // to the other one after one close, and two closes ahead of it stall the queue.
+  // Acceptance. The head is written FEEDER_DEPTH cycles after its pop, into the fill bank, or into
+  // the other one when a word ahead takes the fill bank's last slot or table entry. A close because
+  // the replay runs dry needs no check, as it only comes once the other bank is free for every word
+  // behind it. Such a close starts a fresh table, so a full table of set ends behind a possible one
+  // could close the other bank again, and the head waits.
   logic [5:1] particle_ahead;
-  logic [5:1] close_behind;
   logic [2:0] closes_ahead;
-  logic [2:0] particles_ahead;
-  logic [2:0] particles_before_close;
+  logic [2:0] closes_behind;
+  logic [3:0] particles_ahead;
+  logic [3:0] set_ends_ahead;
   logic       may_fill;
-  logic       fills_before_close;
   logic       accept;
 
   always_comb begin
     particle_ahead = {survive, stage_particle[4:1]};
-    close_behind[1] = 1'b0;
-    close_behind[2] = stage_closes[1];
-    close_behind[3] = |stage_closes[2:1];
-    close_behind[4] = |stage_closes[3:1];
-    close_behind[5] = |stage_closes[4:1];
     closes_ahead = 3'd0;
-    particles_ahead = 3'd0;
-    particles_before_close = 3'd0;
+    closes_behind = 3'd0;
+    particles_ahead = 4'd0;
     for (int stage = 1; stage <= 5; stage++) begin
       closes_ahead = closes_ahead + {2'd0, stage_closes[stage]};
-      particles_ahead = particles_ahead + {2'd0, particle_ahead[stage]};
-      particles_before_close = particles_before_close + {2'd0, particle_ahead[stage] & close_behind[stage]};
+      particles_ahead = particles_ahead + {3'd0, particle_ahead[stage]};
     end
-    may_fill = ({1'b0, fill_count} + {6'd0, particles_ahead}) >= 9'(PARTICLE_DEPTH);
-    fills_before_close = ({1'b0, fill_count} + {6'd0, particles_before_close}) >= 9'(PARTICLE_DEPTH);
-    if (closes_ahead == 3'd0) begin
-      accept = bank_writable[fill_bank] & (!may_fill | bank_writable[!fill_bank]);
-    end else if (closes_ahead == 3'd1) begin
-      accept = !fills_before_close & bank_writable[!fill_bank];
+    for (int stage = 1; stage <= 4; stage++) begin
+      closes_behind = closes_behind + {2'd0, stage_closes[stage]};
+    end
+    set_ends_ahead = 4'(set_ends) + {1'b0, closes_ahead};
+    may_fill = ({1'b0, fill_count} + {5'd0, particles_ahead}) >= 9'(PARTICLE_DEPTH);
+    if (may_fill) begin
+      accept = (closes_ahead == 3'd0) & bank_writable[fill_bank] & bank_writable[!fill_bank];
+    end else if (set_ends_ahead < 4'(SEGMENTS_PER_BANK)) begin
+      accept = bank_writable[fill_bank];
+    end else if (set_ends_ahead < 4'(2 * SEGMENTS_PER_BANK)) begin
+      accept = bank_writable[!fill_bank] & !(replay_may_end & ({1'b0, closes_behind} >= 4'(SEGMENTS_PER_BANK)));
     end else begin
       accept = 1'b0;
     end

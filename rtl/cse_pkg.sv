@@ -15,6 +15,14 @@ package cse_pkg;
   localparam int FLAG_SPACING = 16 * POINT_DEPTH + 6;
 
   localparam int PARTICLE_DEPTH = 256;
+
+  // Cycles from a pop of the input queue to the particle bank write
+  localparam int FEEDER_DEPTH = 6;
+
+  // Set ends and continuations recorded per particle bank
+  localparam int SEGMENTS_PER_BANK = 4;
+  localparam int SEGMENT_BITS = $clog2(SEGMENTS_PER_BANK);
+
   localparam int RESULT_DEPTH = 64;
   localparam int SLOTS_PER_BANK = RESULT_DEPTH / WORDS_PER_SET;
 

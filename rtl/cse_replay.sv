@@ -1,27 +1,32 @@
 // Replay of the particle banks onto the broadcast
 //
 // Closed banks are replayed in the order they closed, one word a cycle, through the read address
-// register, the SRAM, the read data register and the broadcast driver register. A pass starts with
-// a configuration word when its settings differ from the last ones broadcast, and that word may go
-// out while the bank still fills, once its settings are fixed. A flagged pass needs a free result
-// slot, reserved at admission, and its flagged word waits until FLAG_SPACING cycles after the
-// previous one. Nothing else stalls a pass, so the feeder can count the remaining reads of a bank
-// exactly and write it once they end in time.
+// register, the SRAM, the read data register and the broadcast driver register. A bank holds up to
+// SEGMENTS_PER_BANK segments, each the part of one set that landed in it, and the pass walks them in
+// order: a configuration word when the settings differ from the last ones broadcast, then the
+// particles, with last on the final particle of a closed set or on a flag word alone. A bank is
+// admitted once the result banks have a slot for each of its set ends, and from then on only the
+// flag spacing delays it, so the feeder can tell exactly when the pass ends.
 module cse_replay
   import cse_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
 
+  input  logic        fill_bank,
+  input  logic        segment_write,
+  input  logic [SEGMENT_BITS-1:0] segment_index,
+  input  logic        segment_flag,
+  input  logic        segment_differs,
   input  logic        close,
-  input  logic        close_bank,
   input  logic [8:0]  close_count,
-  input  logic        close_flag,
+  input  logic [SEGMENT_BITS-1:0] close_last_segment,
+  input  logic [SEGMENT_BITS:0]   close_flags,
   input  logic [15:0] last_scale,
   input  logic [15:0] last_cutoff_squared,
-  input  logic        fill_bank,
-  input  logic        set_open,
   output logic [1:0]  bank_writable,
+  output logic        ending,
+  output logic        may_end,
 
   input  logic        slot_release,
 
@@ -36,90 +41,122 @@ module cse_replay
 );
 
   localparam int RESULT_SLOTS = 2 * SLOTS_PER_BANK;
+  localparam int SLOT_BITS = $clog2(RESULT_SLOTS + 1);
 
-  // A word popped from the input queue is written six cycles later, so the last read of its bank
-  // must be sent within five.
-  localparam int READ_WINDOW = 5;
+  // A word popped from the input queue is written FEEDER_DEPTH cycles later, so the last read of
+  // its bank must be sent within READ_WINDOW cycles of the pop.
+  localparam int READ_WINDOW = FEEDER_DEPTH - 1;
 
-  // Bank records
-  logic [1:0]  bank_closed;
-  logic [1:0]  bank_replay;
-  logic [8:0]  record_count [2];
-  logic [1:0]  record_flag;
-  logic [15:0] record_scale [2];
-  logic [15:0] record_cutoff_squared [2];
+  // Segment tables, written by the feeder while the bank fills
+  logic [8:0]  segment_ends [2][SEGMENTS_PER_BANK];
+  logic [SEGMENTS_PER_BANK-1:0] segment_flags [2];
+  logic [SEGMENTS_PER_BANK-1:0] segment_changes [2];
+  logic [15:0] segment_scales [2][SEGMENTS_PER_BANK];
+  logic [15:0] segment_cutoffs [2][SEGMENTS_PER_BANK];
 
-  // Pass state
-  logic        run;
-  logic        pass_bank;
-  logic        pass_flag;
-  logic [8:0]  remaining;
-  logic [7:0]  address;
-  logic        next_bank;
-  logic [5:0]  since_flag;
-  logic [4:0]  reserved;
-  logic [15:0] sent_scale;
-  logic [15:0] sent_cutoff_squared;
-
-  // Item in the read address register
-  logic        item_config;
-  logic        item_flag_word;
-  logic        item_last;
-
-  // Settings of the next pass
-  logic        settled;
-  logic        differs;
-  logic [15:0] source_scale;
-  logic [15:0] source_cutoff_squared;
-
-  always_comb begin
-    settled = bank_closed[next_bank] | ((fill_bank == next_bank) & set_open);
-    source_scale = bank_closed[next_bank] ? record_scale[next_bank] : last_scale;
-    source_cutoff_squared = bank_closed[next_bank] ? record_cutoff_squared[next_bank] : last_cutoff_squared;
-    differs = (source_scale != sent_scale) | (source_cutoff_squared != sent_cutoff_squared);
+  always_ff @(posedge clk) begin
+    if (segment_write) begin
+      segment_ends[fill_bank][segment_index] <= close_count;
+      segment_flags[fill_bank][segment_index] <= segment_flag;
+      segment_changes[fill_bank][segment_index] <= segment_differs;
+      segment_scales[fill_bank][segment_index] <= last_scale;
+      segment_cutoffs[fill_bank][segment_index] <= last_cutoff_squared;
+    end
   end
 
+  // Bank records
+  logic [1:0]              bank_closed;
+  logic [1:0]              bank_replay;
+  logic [8:0]              record_count [2];
+  logic [SEGMENT_BITS-1:0] record_last [2];
+  logic [SEGMENT_BITS:0]   record_flags [2];
+
+  always_ff @(posedge clk) begin
+    if (close) begin
+      record_count[fill_bank] <= close_count;
+      record_last[fill_bank] <= close_last_segment;
+      record_flags[fill_bank] <= close_flags;
+    end
+  end
+
+  // Pass state
+  logic                    run;
+  logic                    pass_bank;
+  logic [SEGMENT_BITS-1:0] segment;
+  logic [8:0]              address;
+  logic [8:0]              pass_end;
+  logic                    pass_flag;
+  logic                    pass_changes;
+  logic                    configured;
+  logic                    next_bank;
+  logic [5:0]              since_flag;
+  logic [SLOT_BITS-1:0]    reserved;
+  logic [15:0]             sent_scale;
+  logic [15:0]             sent_cutoff_squared;
+
+  // Item in the read address register
+  logic item_config;
+  logic item_flag_word;
+  logic item_last;
+
   // Next item
-  logic       admit;
-  logic       active;
-  logic       current_flag;
-  logic       current_bank;
-  logic [8:0] current_remaining;
-  logic [7:0] current_address;
-  logic       spacing_met;
-  logic       send_config;
-  logic       send_read;
-  logic       send_flag_word;
-  logic       send_last;
-  logic       pass_done;
+  logic                    admit;
+  logic                    active;
+  logic                    current_bank;
+  logic [SEGMENT_BITS-1:0] current_segment;
+  logic [8:0]              current_address;
+  logic                    current_configured;
+  logic [8:0]              current_end;
+  logic                    current_flag;
+  logic                    current_changes;
+  logic [15:0]             current_scale;
+  logic [15:0]             current_cutoff_squared;
+  logic                    needs_config;
+  logic                    has_read;
+  logic                    final_read;
+  logic                    flagged;
+  logic                    spacing_met;
+  logic                    advance;
+  logic                    send_config;
+  logic                    send_read;
+  logic                    send_flag_word;
+  logic                    send_last;
+  logic                    segment_done;
+  logic                    pass_done;
 
   always_comb begin
-    admit = !run & bank_closed[next_bank] & (!record_flag[next_bank] | (reserved < 5'(RESULT_SLOTS)));
+    admit = !run & bank_closed[next_bank]
+          & ({1'b0, reserved} + (SLOT_BITS + 1)'(record_flags[next_bank]) <= (SLOT_BITS + 1)'(RESULT_SLOTS));
     active = run | admit;
-    current_flag = admit ? record_flag[next_bank] : pass_flag;
     current_bank = admit ? next_bank : pass_bank;
-    current_remaining = admit ? record_count[next_bank] : remaining;
-    current_address = admit ? 8'd0 : address;
+    current_segment = admit ? '0 : segment;
+    current_address = admit ? 9'd0 : address;
+    current_configured = !admit & configured;
+    current_end = admit ? segment_ends[next_bank][0] : pass_end;
+    current_flag = admit ? segment_flags[next_bank][0] : pass_flag;
+    current_changes = admit ? segment_changes[next_bank][0] : pass_changes;
+    current_scale = segment_scales[current_bank][current_segment];
+    current_cutoff_squared = segment_cutoffs[current_bank][current_segment];
+
+    needs_config = current_changes & !current_configured;
+    has_read = current_address != current_end;
+    final_read = (current_address + 9'd1) == current_end;
+    flagged = current_flag & (final_read | !has_read);
     spacing_met = since_flag == 6'(FLAG_SPACING);
 
-    send_config = !run & settled & differs;
-    send_read = 1'b0;
-    send_flag_word = 1'b0;
-    send_last = 1'b0;
-    pass_done = 1'b0;
-    if (active & !send_config) begin
-      if (current_flag & (current_remaining <= 9'd1)) begin
-        if (spacing_met) begin
-          send_read = current_remaining == 9'd1;
-          send_flag_word = current_remaining == 9'd0;
-          send_last = 1'b1;
-          pass_done = 1'b1;
-        end
-      end else begin
-        send_read = 1'b1;
-        pass_done = current_remaining == 9'd1;
-      end
-    end
+    advance = active & !needs_config & (!flagged | spacing_met);
+    send_config = active & needs_config;
+    send_read = advance & has_read;
+    send_flag_word = advance & !has_read & current_flag;
+    send_last = advance & flagged;
+    segment_done = advance & (final_read | !has_read);
+    pass_done = segment_done & (current_segment == record_last[current_bank]);
+  end
+
+  // The fill bank may close in the cycle that the running pass sends its last item, or while the
+  // replay idles with no closed bank, because its reads then start right after without a gap.
+  always_comb begin
+    ending = pass_done | (!run & !bank_closed[next_bank]);
   end
 
   // Banks
@@ -129,26 +166,17 @@ module cse_replay
       bank_replay <= 2'b00;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (close & (close_bank == 1'(bank))) begin
+        if (close & (fill_bank == 1'(bank))) begin
           bank_closed[bank] <= 1'b1;
         end else if (admit & (next_bank == 1'(bank))) begin
           bank_closed[bank] <= 1'b0;
         end
-        if (send_read & pass_done & (current_bank == 1'(bank))) begin
+        if (pass_done & (current_bank == 1'(bank))) begin
           bank_replay[bank] <= 1'b0;
         end else if (admit & (next_bank == 1'(bank))) begin
-          bank_replay[bank] <= record_count[bank] != 9'd0;
+          bank_replay[bank] <= 1'b1;
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (close) begin
-      record_count[close_bank] <= close_count;
-      record_flag[close_bank] <= close_flag;
-      record_scale[close_bank] <= last_scale;
-      record_cutoff_squared[close_bank] <= last_cutoff_squared;
     end
   end
 
@@ -158,7 +186,7 @@ module cse_replay
       run <= 1'b0;
       next_bank <= 1'b0;
       since_flag <= 6'(FLAG_SPACING);
-      reserved <= 5'd0;
+      reserved <= '0;
       sent_scale <= RESET_SCALE;
       sent_cutoff_squared <= RESET_CUTOFF_SQUARED;
     end else begin
@@ -173,30 +201,48 @@ module cse_replay
       end else if (!spacing_met) begin
         since_flag <= since_flag + 6'd1;
       end
-      reserved <= reserved + 5'(admit & record_flag[next_bank]) - 5'(slot_release);
+      reserved <= reserved + (admit ? SLOT_BITS'(record_flags[next_bank]) : '0) - SLOT_BITS'(slot_release);
       if (send_config) begin
-        sent_scale <= source_scale;
-        sent_cutoff_squared <= source_cutoff_squared;
+        sent_scale <= current_scale;
+        sent_cutoff_squared <= current_cutoff_squared;
       end
     end
+  end
+
+  // The running segment's fields are kept in registers, which keeps the table out of the paths to
+  // the feeder. The table of a bank never changes while its pass runs.
+  logic [SEGMENT_BITS-1:0] next_segment;
+
+  always_comb begin
+    next_segment = current_segment + SEGMENT_BITS'(segment_done);
   end
 
   always_ff @(posedge clk) begin
     if (admit) begin
       pass_bank <= next_bank;
-      pass_flag <= record_flag[next_bank];
     end
     if (active) begin
-      remaining <= current_remaining - 9'(send_read);
-      address <= current_address + 8'(send_read);
+      segment <= next_segment;
+      pass_end <= segment_ends[current_bank][next_segment];
+      pass_flag <= segment_flags[current_bank][next_segment];
+      pass_changes <= segment_changes[current_bank][next_segment];
+      address <= current_address + 9'(send_read);
+      configured <= !segment_done & (send_config | current_configured);
     end
   end
 
-  // Writes may start once the running pass has sent its last read of the bank
-  logic finishing;
+  // A bank is free for writes once its pass has sent every item, because the feeder also rewrites
+  // the segment table that the pass reads. The running pass ends within READ_WINDOW cycles when it
+  // is in its last segment and the items left, its configuration word and the flag spacing fit.
+  logic [8:0] items_left;
+  logic       finishing;
 
   always_comb begin
-    finishing = (remaining <= 9'(READ_WINDOW)) & (!pass_flag | (since_flag >= 6'(FLAG_SPACING - READ_WINDOW + 1)));
+    items_left = (address != pass_end) ? pass_end - address : 9'd1;
+    finishing = (segment == record_last[pass_bank])
+              & ((items_left + 9'(pass_changes & !configured)) <= 9'(READ_WINDOW))
+              & (!pass_flag | (since_flag >= 6'(FLAG_SPACING - READ_WINDOW + 1)));
+    may_end = !run | ((record_count[pass_bank] - address) <= 9'(READ_WINDOW));
     for (int bank = 0; bank < 2; bank++) begin
       bank_writable[bank] = !bank_closed[bank] & (!bank_replay[bank] | finishing);
     end
@@ -219,7 +265,7 @@ module cse_replay
   end
 
   always_ff @(posedge clk) begin
-    read_address <= current_address;
+    read_address <= current_address[7:0];
   end
 
   // SRAM read, cycle 1
