@@ -54,9 +54,13 @@ module cse_collector
     set_done = write_request & (word_index == WORD_BITS'(WORDS_PER_SET - 1));
   end
 
+  // Each pair lane is written through its own constant slice. Yosys turns a variable-index
+  // slice write into a negative-offset part-select, which Verilator 5.046 reads as all zeros.
   always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      write_data[64*pair_index +: 64] <= capture_pair;
+    for (int lane = 0; lane < PAIRS_PER_WORD; lane++) begin
+      if (capture_valid & (pair_index == 2'(lane))) begin
+        write_data[64*lane +: 64] <= capture_pair;
+      end
     end
   end
 
