@@ -5,8 +5,19 @@ Avulsion-CSE design review
 Three reviewers who had no part in the plan read only the requirements and
 the plan, and worked cases by hand. A second set of cases was found the same
 way. Every fix below is part of ``doc/specification.rst``. Bench runs are named
-by their plusargs. None of the covering tests or runs has been run yet, and
-those that need a layout come with the layout work.
+by their plusargs.
+
+All ten bench runs pass on the RTL in sign-off's bench check, and the workload
+gives ``bench_pairs_per_cycle`` = 64. The bench covers 100% of the lines and
+branches of the RTL at both levels. The tile's mutant run catches 30 of 30
+mutants over all modules and 20 of 20 in control logic, and no mutant of the
+top has been judged yet. The four-state reset simulation
+(``scripts/reset_sim.sh``) passes. Rows that need a layout have not been run
+yet.
+
+Row T1 comes from a throughput measurement on the RTL, not from a review. Its
+fix changes the architecture, so it gets its own review in the same way, and
+the findings of that review will be added to this table.
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +35,11 @@ those that need a layout come with the layout work.
        and every point sits in the wrong place. Words of the next set can also
        be taken while no bank is free.
      - high
-     - Configuration words travel the feeder pipeline and the closing bank
-       takes that copy. A configuration word closes an open set first, and
-       ready counts the words in flight.
+     - Configuration words travel the feeder pipeline and each bank segment
+       takes the write stage's copy. A configuration word closes an open set
+       first, and the feeder's acceptance counts the words in flight.
      - ``+test=config_order``
-     - not run yet
+     - passes
    * - R2
      - With scale 1.0, cutoff 2.0, u = (0, 0, 0) and point (3, 3, 1), r^2 = 19
        wraps to 3.0 and passes the cutoff squared of 4.0. The offset, the
@@ -37,7 +48,7 @@ those that need a layout come with the layout work.
      - 17-bit offsets, the reach test on the full product, saturating squares
        and sum, cutoff squared clamped to 8.0, a stated legal range.
      - ``+test=formats``
-     - not run yet
+     - passes
    * - R3
      - A tile that loads a new cutoff at its broadcast register rejects the
        previous pass's last particles. A swap without the flagged particle's
@@ -46,17 +57,18 @@ those that need a layout come with the layout work.
      - The configuration word travels the tile pipeline. The shadow takes the
        accumulator plus the flagged particle's product.
      - ``+test=settings``
-     - not run yet
+     - passes
    * - R4
      - A one-particle pass right after a 256-particle pass swaps into the
        first pass's drain and loses most of its results. Waiting for the whole
        drain instead costs about 57 idle cycles a pass, which a figure counted
        inside passes hides.
      - high
-     - Admission once the bank is closed and a result slot is reserved, flags
-       spaced by padding, throughput measured at the ports.
+     - Admission once the bank is closed and a result slot is reserved for
+       each of its set ends, flags spaced by padding, throughput measured at
+       the ports.
      - ``+test=short_sets``, ``+test=workload``
-     - not run yet
+     - passes
    * - R5
      - ``rst_n`` falls while ``s_axis_tvalid`` is high, and the registered
        ready accepts a word on the edge that clears the input buffer. A strip
@@ -65,7 +77,7 @@ those that need a layout come with the layout work.
      - Ready and valid are low in every cycle of internal reset, and every
        unit gets its reset through the same number of registers.
      - ``+test=reset_input``, ``+test=reset_drain``
-     - not run yet
+     - passes
    * - R6
      - A tile of 82 x 54 um at 58% leaves 0.099 um^2 a cell. 2,600 scan flops
        at 0.3645 um^2 leave 0.069 um^2 for each other cell, less than any gate.
@@ -73,15 +85,16 @@ those that need a layout come with the layout work.
      - First cut sized from area (92 x 64 um, outline 410 x 205 um), fixed
        after the first full-scan synthesis.
      - first full-scan synthesis of ``cse_tile``, recorded in ``runs/``
-     - not run yet
+     - open, no full-scan synthesis recorded yet
    * - R7
      - A set of 257 particles whose last one is dropped gives two result
        sets, the second all zeros, while 256 survivors give one.
      - medium
-     - A full bank is replayed as a continuation pass without a flag, so each
-       set gives one result set.
+     - A set still open when its bank closes goes on in the other bank, and
+       only the segment that ends it carries a flag, so each set gives one
+       result set.
      - ``+test=set_sizes``
-     - not run yet
+     - passes
    * - R8
      - With only M1 and M2 rails and the M8/M9 mesh in the strip, the SRAMs'
        M4 supply pins are reached only by tall via stacks from M9. Two banks
@@ -106,7 +119,7 @@ those that need a layout come with the layout work.
      - high
      - Flag spacing 16D + 6.
      - ``+test=short_sets`` at the minimum spacing
-     - not run yet
+     - passes
    * - Case 2
      - A tile timed against maximum budgets alone fails hold on a
        one-register hop at FF when its neighbour's clock is later, and the top
@@ -136,15 +149,25 @@ those that need a layout come with the layout work.
        long in-reach stream at every bank switch, and the workload falls below
        64 pairs a cycle. Taking words too early lets a write meet a read.
      - high
-     - A word is accepted only if its slot will be writable when it reaches
-       the write stage, and the next replay starts right after a bank's last
-       write.
+     - A word leaves the input queue only if its slot will be writable when
+       it reaches the write stage, and the next pass starts in the cycle after
+       the previous pass's last item.
      - ``+test=workload``, ``+test=stalls +seed=1``
-     - not run yet
+     - passes
    * - Case 6
      - Ready and valid cleared by the internal reset stay high in its first
        cycle, so a word is accepted on the edge that clears the input.
      - high
      - Both are cleared from the synchroniser's output, one edge earlier.
      - ``+test=reset_input``
-     - not run yet
+     - passes
+   * - T1
+     - Sets of 300 in-reach particles measured 39.1 pairs a cycle. A bank
+       closed at every set end, so the next set needed the bank that was
+       still being replayed, and the input waited.
+     - high
+     - A bank holds segments of up to four sets and closes when it is full,
+       at its fourth set end or when the replay runs dry.
+     - ``+test=workload`` (mixed set sizes)
+     - not run yet in the bench, 64.000 on mixed workloads made with the
+       model (``runs/02-throughput-mixed-sets.rst``)

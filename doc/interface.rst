@@ -78,9 +78,11 @@ Ports
      - 36
      - one bit per scan chain
 
-Every stream output comes straight from a register, and every stream input
-goes straight into one. The streams have no TKEEP, TSTRB, TID or TDEST, so
-every beat carries all eight bytes, and ``m_axis`` has no TUSER.
+Every stream output comes straight from a register. The ``s_axis`` inputs go
+straight into the input queue's first register, and ``m_axis_tready`` drives
+only the load enables of the output register and its skid register. The
+streams have no TKEEP, TSTRB, TID or TDEST, so every beat carries all eight
+bytes, and ``m_axis`` has no TUSER.
 
 Input words
 ===========
@@ -265,8 +267,11 @@ Throughput
 Every cycle every grid point evaluates one particle, which is 8 x 4D pair
 evaluations a cycle, 64 at D = 2. A pass over N particles holds the broadcast
 for N cycles, plus the fill of the pipeline given in ``doc/specification.rst``
-(Pipeline and latency). A long stream of in-reach particles with ``m_axis_tready``
-high is accepted at one word a cycle without a stall.
+(Pipeline and latency). With ``m_axis_tready`` high, the input takes one word
+a cycle without a stall as long as every set has at least ``FLAG_SPACING``
+in-reach particles, whatever the mix of set sizes. Shorter sets stall the
+input while the engine spaces their end-of-set flags. The specification (Flow
+control) gives the rule and an example.
 
 The bench measures the figure at the ports, in the run ``+test=workload``. It
 offers a word every cycle and holds ``m_axis_tready`` high. The window runs
@@ -315,10 +320,12 @@ Where requests meet
    * - Case
      - Outcome
    * - Fill and replay of one particle bank
-     - They never meet. ``s_axis_tready`` is held low so that a bank's
-       remaining reads finish before its first new write, and a read and a
-       write never share a cycle. With ``m_axis_tready`` high a long stream
-       is not stalled by this.
+     - They never meet. A bank being replayed takes new words only when its
+       pass is certain to end before the first of them is written, so a read
+       and a write never share a bank. The words wait in the input queue, and
+       ``s_axis_tready`` falls once the queue is full. With ``m_axis_tready``
+       high, sets of at least ``FLAG_SPACING`` in-reach particles are not
+       stalled by this.
    * - Collector and streamer on one result bank in one cycle
      - The collector's write wins, and the streamer's read waits a cycle. At
        the port this can only delay a beat.
@@ -332,16 +339,18 @@ Where requests meet
      - TLAST is ignored.
    * - Configuration word with an unknown select
      - No setting changes, and an open set is still closed.
-   * - The particle that fills a bank (256 survivors)
-     - If it carries TLAST, the set ends there. Otherwise the set goes on in
-       the other bank, and one result set still comes out.
+   * - A set that spans particle banks (a bank fills or closes while the set
+       is open)
+     - The set goes on in the other bank, and one result set still comes
+       out.
    * - A short set right after another
-     - End-of-pass flags are spaced inside the engine by padding before the
-       flagged word. At the port this shows only as latency.
+     - End-of-set flags are spaced inside the engine by padding before the
+       flagged word. At the port this shows as latency, and in a long run of
+       sets shorter than ``FLAG_SPACING`` as ``s_axis_tready`` low.
    * - Result slots full (long ``m_axis_tready`` low)
-     - New passes wait for a free slot, the particle banks then stop
-       emptying, and ``s_axis_tready`` falls once no bank slot is certain to
-       be writable. No word or result is lost.
+     - A closed bank waits until the result banks have a slot for each of its
+       set ends, the particle banks then stop emptying, and ``s_axis_tready``
+       falls once the input queue is full. No word or result is lost.
    * - Reset against a transfer
      - No transfer while the internal reset is asserted. A word offered in the
        first cycle after it ends is accepted.
@@ -446,7 +455,7 @@ given here for the top's own connections and for the tile's constraints.
      - 1
      - 0
      - ``[15:0]`` scale, ``[31:16]`` cutoff squared, the rest 0
-   * - empty pass flag
+   * - flag word alone
      - 1
      - 0
      - 1
@@ -475,8 +484,10 @@ row) and ``ft_drain_south_*`` (upper row). No top-level cell sits on any of
 these nets.
 
 The tile uses ``rst_n`` directly as a synchronous reset. At the first edge
-that sees it low, the valid bits of the broadcast and drain registers, every
-accumulator and every shadow are cleared, and the tile's copies of the scale
-and the cutoff squared return to 16'h1000 and 16'h4000. The top drives
-``rst_n`` of all eight tiles from the same register as the strip's internal
-reset.
+that sees it low, the valid, config and last bits of the broadcast register,
+the valid bit of the drain register, every accumulator and every shadow are
+cleared, and the tile's copies of the scale and the cutoff squared return to
+16'h1000 and 16'h4000. The broadcast data register has no reset, so
+``bcast_east_data`` can be unknown in the first cycle after reset, while
+``bcast_east_valid`` is low. The top drives ``rst_n`` of all eight tiles from
+the same register as the strip's internal reset.

@@ -53,35 +53,66 @@ their stream position, and each stage updates its own copy of the settings as
 the word passes, so every particle is transformed with the settings in force
 when it arrived.
 
-The banks are used strictly alternately (A, B, A, B and so on). A bank closes
-in one of two ways:
+The banks are used strictly alternately (A, B, A, B and so on). A bank is not
+tied to one set. It holds a run of segments, each the part of one set that
+landed in it, and it can take up to ``SEGMENTS_PER_BANK`` = 4 set ends. A set
+end is a TLAST particle or a closing configuration word reaching the feeder's
+write stage. The fill bank closes as soon as one of these happens:
 
-* It receives its 256th survivor. If that word also closes the set, the pass
-  is flagged. Otherwise it is a continuation pass without a flag, and the set
-  goes on in the other bank.
-* The set closes (a TLAST particle or a configuration word reaches the
-  feeder's last stage) while the bank holds 0 to 255 survivors. This is a
-  flagged pass. With no survivors the pass is the flag word alone.
+* Its 256th survivor is written.
+* Its fourth set end arrives.
+* The replay runs dry while the bank holds a survivor or a set end. This is
+  the cycle in which the running pass sends its last item, or any cycle in
+  which the replay is idle with no other bank closed.
 
-A closed bank records its survivor count, its flag, and the scale and cutoff
-squared of the feeder's last stage. Because a closing configuration word is
-applied after the close, the bank keeps the settings of its own particles.
+The last rule makes the banks swap every few particles in steady state, so a
+particle waits a few cycles between its write and its replay rather than a
+whole bank.
+
+A set that is still open when its bank closes continues in the other bank.
+Its segment in the first bank is a continuation without a flag, and only the
+segment that ends the set is flagged, so every set still gives exactly one
+result set. A set can also end with no survivor in the bank at hand, for
+example when all its particles are dropped, or when a configuration word or
+a dropped TLAST particle ends it after its earlier part went to the previous
+bank. Its segment then holds no particle, and the replay sends a flag word
+alone at that point of the pass.
+
+Each bank has a table with one entry per segment. An entry holds the bank
+address after the segment's last survivor, its flag, its scale and cutoff
+squared, and whether these settings differ from those of the segment before it
+in replay order. The settings are the write stage's copy. A closing
+configuration word is applied after the set end that it causes, so a segment
+keeps the settings of its own particles. The entry of an open set is rewritten
+with every survivor, so it is complete whenever the bank closes.
 
 Passes and replay
 -----------------
 
 ``cse_replay`` replays closed banks in the order in which they closed, one
-particle a cycle, through the strip's single broadcast driver register. When
-the bank's scale or cutoff squared differs from the last pair broadcast (after
-reset 16'h1000 and 16'h4000), the pass opens with one broadcast configuration
-word. The particles then follow back to back, and the last particle of a
-flagged pass carries ``last``. An empty flagged pass sends the flag word, which
-has charge zero. A pass over N particles takes N cycles of broadcast.
+item a cycle, through the strip's single broadcast driver register. A pass is
+the replay of one bank, and it walks the bank's segments in order. A segment
+whose settings differ from the previous segment's opens with one broadcast
+configuration word. Its particles then follow back to back, and the last
+particle of a flagged segment carries ``last``. A flagged segment without
+particles sends the flag word, which has charge zero. The feeder decides
+whether a segment needs a configuration word when it writes the entry. Every
+segment leaves its own settings on the broadcast, so this gives the same
+outcome as a comparison with the last pair broadcast (after reset 16'h1000 and
+16'h4000).
 
-A flagged pass is admitted only when a result slot is free, and the slot is
-reserved at admission because the drain chain cannot stall. Each result bank
-holds ``SLOTS_PER_BANK`` = floor(64 / 4D) sets (8 at D = 2), and sets alternate
-between the two result banks.
+A pass over N particles holds the broadcast for N cycles, plus one cycle for
+each configuration word and each flag word alone, plus any padding for the
+flag spacing (Flow control). The next pass starts in the cycle after the
+previous pass's last item, so the broadcast has no gap between banks.
+
+A pass is admitted once its bank is closed and the result banks have a slot
+for each set end in the bank (0 to 4). The slots are reserved at admission,
+because the drain chain cannot stall, and a pass waits until the slots
+already reserved plus its own come to at most 2 x ``SLOTS_PER_BANK``. Each
+result bank holds ``SLOTS_PER_BANK`` = floor(64 / 4D) sets (8 at D = 2), and
+sets alternate between the two result banks. A slot is released one cycle
+after the handshake of its set's last beat.
 
 Tiles and points
 ----------------
@@ -99,13 +130,14 @@ a 32-entry value and slope table, interpolates, multiplies by the charge and
 accumulates. Every point of every tile takes a new particle every cycle, which
 gives 8 x 4D pair evaluations a cycle (64 at D = 2).
 
-A configuration word travels down the tile pipeline like a particle. The
-difference stage updates its point positions and the compare stage its cutoff
-squared as the word passes, so every particle meets the settings of its own
-pass. When the flagged particle reaches the accumulate stage, each point
-writes its accumulator plus that particle's own gated product into its shadow
-register and clears the accumulator in the same cycle. The next pass can
-therefore follow without a bubble.
+A configuration word travels down the tile pipeline like a particle, with its
+cutoff squared in the charge field. The difference stage updates its point
+positions as the word passes, and the cutoff squared that the compare uses is
+updated as the word leaves stage 4 (Pipeline and latency). Every particle
+therefore meets the settings of its own segment. When a flagged word reaches
+the accumulate stage, each point writes its accumulator plus that word's own
+gated product into its shadow register and clears the accumulator in the same
+cycle, so the next set can follow without a bubble.
 
 Drain, collector and streamer
 -----------------------------
@@ -116,14 +148,17 @@ register and leave on its south edge. For the upper row they then pass the
 lower west tile's drain feedthrough. The shadows of a tile shift one place
 west in every cycle in which any of its shadows or its drain register holds a
 valid result, or ``drain_east_valid`` is high. In the cycle of a flag the
-shadows load from the accumulators instead, and the drain register still
-takes the westmost shadow.
+shadows load from the accumulators instead. The drain register loads the
+westmost shadow in every cycle, valid or not, and that includes the edge on
+which the shadows load. This is what lets the minimum flag spacing lose no
+result (Flow control).
 
-``cse_collector`` captures both rows' drain words every cycle and packs four
-pairs (lower and upper result) into each 256-bit word of the result bank
-(``fakeram7_64x256`` behind ``cse_result_ram``). A set fills
-``WORDS_PER_SET`` = 4D words. Once the last of them is written the slot is
-complete, and ``cse_streamer`` reads it out as 64-bit beats, four per word.
+``cse_collector`` captures both rows' drain words every cycle. The two rows
+drain in step, so the collector takes the valid bit of a pair from the lower
+row alone. It packs four pairs (lower and upper result) into each 256-bit
+word of the result bank (``fakeram7_64x256`` behind ``cse_result_ram``). A set
+fills ``WORDS_PER_SET`` = 4D words. Once the last of them is written the slot
+is complete, and ``cse_streamer`` reads it out as 64-bit beats, four per word.
 
 Number formats
 ==============
@@ -173,7 +208,9 @@ zero. The saturating square equals ``sat(rne(e*e, 12), 0, 65535)``, and the
 early test on ``|e|`` only saves the multiplier's upper bits.
 
 The table comes from ``model/exp_table.py``, which also writes
-``rtl/cse_exp_table_pkg.sv``. Entry i covers r^2 in [i/4, (i+1)/4):
+``rtl/cse_exp_table_pkg.sv``. The package gives three times each slope as
+well (``exp_slope_triple``) for the radix-4 interpolation. Entry i covers r^2
+in [i/4, (i+1)/4):
 
 .. code-block:: text
 
@@ -297,8 +334,8 @@ Pipeline and latency
 Cycles count from the particle bank read, whose address is registered at the
 end of cycle 0. The latency limit is 11 cycles from the SRAM read to the
 broadcast register of the last tile of either row, and the design reaches the
-last tile at cycle 7. The remaining four cycles are margin for an extra register should the
-broadcast miss timing on a layout.
+last tile at cycle 7. The remaining four cycles are margin for an extra
+register should the broadcast miss timing on a layout.
 
 .. list-table:: Broadcast timeline
    :header-rows: 1
@@ -317,28 +354,70 @@ broadcast miss timing on a layout.
    * - 5, 6, 7
      - broadcast registers of columns 1, 2 and 3 of both rows
 
-Inside a tile the particle takes about ten stages from its broadcast register
-to the accumulator: difference, square (two), sum and compare, table lookup,
-interpolation (two), product (two) and accumulate. The multipliers are split
-into partial products by hand, so that each stage fits 889 ps at SS, 0.63 V,
-100 C with scan flops and 5% derate. The accumulate, with its match enable and
-end-of-pass swap, is a loop of one cycle and must stay in a single stage.
+Inside a tile a word passes nine pipeline registers after its broadcast
+register, and the accumulator is the tenth. The stages are numbered from the
+broadcast register (stage 0).
 
-The feeder is planned as an input register in ``cse_axis_in``, subtract,
-multiply (two stages), reach test and narrowing, and the bank write.
+.. list-table:: Tile stages
+   :header-rows: 1
+   :widths: 12 88
 
-The first particle of a pass reaches the last tile's accumulator about 17
-cycles after its read, which is the fill of a pass.
+   * - Stage
+     - Work
+   * - 1
+     - difference and magnitude per coordinate (the point positions load as a
+       configuration word enters this stage)
+   * - 2
+     - square, partial products of the 7-bit halves
+   * - 3
+     - square, sum and rounding to Q4.12
+   * - 4
+     - sum of each point's three squares (the cutoff squared loads as a
+       configuration word leaves this stage)
+   * - 5
+     - compare with the cutoff squared, and table lookup of value, slope and
+       three times the slope
+   * - 6
+     - interpolation, partial products
+   * - 7
+     - interpolation, rounding and subtraction to the weight, and three times
+       the charge
+   * - 8
+     - product, partial products
+   * - 9
+     - product, rounding to 24 bits
+   * - 10
+     - accumulator, and the shadow on a flagged word
+
+The multipliers are split by hand, so that each stage fits 889 ps at SS,
+0.63 V, 100 C with scan flops and 5% derate. The squares are split into 7-bit
+halves. The interpolation and the product are radix-4, where each pair of
+multiplier bits (fraction or weight) selects 0, 1, 2 or 3 times the
+multiplicand (slope or charge). Three times the slope comes from the table
+package and three times the charge from a register of the tile. The product's
+tie correction is folded into its lowest digit. A miss zeroes the fraction in
+stage 5 and the value in stage 6, so its product comes out zero without a
+further select. The accumulate, with its match enable and end-of-pass swap,
+is a loop of one cycle and must stay in a single stage.
+
+The feeder's stages are the input queue in ``cse_axis_in``, subtract, three
+multiply stages (nibble partial products, byte sums, final sum), reach test
+and narrowing, and the bank write. A word is written ``FEEDER_DEPTH`` = 6
+cycles after it leaves the queue.
+
+The first particle of a pass reaches the last tile's accumulator in cycle 17
+(cycle 7 plus ten stages), which is the fill of a pass.
 
 Flow control
 ============
 
-End-of-pass spacing
--------------------
+Flag spacing
+------------
 
 Two flag words must leave the broadcast driver at least ``FLAG_SPACING`` =
 16D + 6 cycles apart (38 at D = 2). The replay pads with idle broadcast
-cycles before a flagged word when a pass is shorter than that.
+cycles before a flagged word when the previous flag word left less than that
+long ago.
 
 The spacing comes from the drain chain. Each tile has 4D shadows and a drain
 register, so a row is a chain of 4(4D + 1) = 16D + 4 registers, numbered from
@@ -346,34 +425,76 @@ register, so a row is a chain of 4(4D + 1) = 16D + 4 registers, numbered from
 column c exactly c cycles after column 0, so the east tile loads 3 cycles late.
 The east tile's last result is loaded at position 16D + 3 and needs 16D + 3
 shifts to reach position 0, the last of them from the west tile's westmost
-shadow into its drain register.
-It therefore moves out of the shadows on the edge 16D + 6 cycles after the west
-tile's load, and the west tile's next load may come on that edge at the
-earliest. That edge is safe only because the drain register takes the
-westmost shadow in a load cycle. With 16D + 5, the last result of each row
-would be overwritten. The bench case ``+test=short_sets`` runs consecutive
-short sets at exactly this spacing.
+shadow into its drain register. It therefore moves out of the shadows on the
+edge 16D + 6 cycles after the west tile's load, and the west tile's next load
+may come on that edge at the earliest. That edge is safe only because the
+drain register loads the westmost shadow on every edge, the load edge
+included. With 16D + 5, the last result of each row would be overwritten.
+The bench case ``+test=short_sets`` runs consecutive short sets at exactly
+this spacing.
 
 Ready rule
 ----------
 
-``s_axis_tready`` accepts a word only if, should the word be a surviving
-particle, its bank slot will be writable when it reaches the feeder's write
-stage. A bank that is still being replayed may take new words as soon as its
-remaining reads are certain to finish before the first new write arrives, so
-a read and a write never meet on one bank. The next replay starts in the cycle
-after a bank's last write. A long in-reach stream with ``m_axis_tready`` high
-is therefore never stalled, and the workload measures exactly 8 x 4D pairs a
-cycle.
+The input queue in ``cse_axis_in`` has two registers. A word from the port
+lands in the first, and the second keeps an older word that the feeder cannot
+take yet. ``s_axis_tready`` is registered and stays high while a word landing
+in the cycle would still leave one register free.
+
+The feeder pops the head of the queue only if, should the word be a surviving
+particle, its bank will be writable when the word reaches the write stage,
+``FEEDER_DEPTH`` = 6 cycles after the pop. A particle ahead of it that has not
+reached the reach test yet is counted as a survivor. The head goes to the fill
+bank, or to the other bank when a word ahead of it may take the fill bank's
+last slot or its last table entry, and that bank must then be writable. In
+detail:
+
+* A closed bank waiting for replay is not writable.
+* A bank being replayed is writable only when its whole pass, with its
+  configuration words, flag words alone and padding, is certain to end within
+  ``READ_WINDOW`` = ``FEEDER_DEPTH`` - 1 = 5 cycles of the pop. The pass must
+  be over and not only its reads, because the feeder also rewrites the
+  segment table that the pass reads.
+* When the fill bank may fill with no set end ahead of the head, both banks
+  must be writable.
+* When the fill bank may fill with a set end ahead, or when two bank closes
+  are ahead, the head waits.
+
+A close because the replay runs dry needs no check of its own, since it
+happens only when the other bank is free for every word behind it. It does
+start a new table, though, so a head bound for the other bank also waits
+while the replay may run dry and four set ends are in flight between the head
+and the reach test. The rules need ``SEGMENTS_PER_BANK`` to be at least 2. A read and a write
+therefore never meet on one bank.
+
+Throughput
+----------
+
+Every set end puts a flag on the broadcast, and flags leave at least
+``FLAG_SPACING`` = 38 cycles apart. A set of 38 or more in-reach particles
+fills that time with its own particles, so the replay never pads, and since
+the fill bank closes as soon as the replay would run dry, the broadcast keeps
+pace with the input. With ``m_axis_tready`` high, in-reach sets of 38 or more
+particles therefore never stall the input, in any mix of sizes and with
+configuration words between them, and the workload measures 8 x 4D = 64 pairs
+a cycle.
+
+Shorter sets stall the input only while the replay pads for the flag spacing,
+which limits a long run of them to one set per 38 cycles. A workload of
+20-particle sets, for example, measured about 34.5 pairs a cycle
+(``runs/02-throughput-mixed-sets.rst``). That is a little above
+64 x 20 / 38 = 33.7, because the banks take the first sets ahead of the
+broadcast. The one other stall is a single cycle at the start of a run of
+one-particle sets.
 
 Backpressure
 ------------
 
 Backpressure runs from ``m_axis_tready`` through the result slots to pass
-admission, to the replay bank, to the fill bank and finally to
-``s_axis_tready``. The drain chain and the tile pipeline never stall. When the
-collector and the streamer want the same result bank in one cycle, the
-collector's write goes first and the streamer's read waits a cycle.
+admission, to the replay bank, to the fill bank, to the input queue and
+finally to ``s_axis_tready``. The drain chain and the tile pipeline never
+stall. When the collector and the streamer want the same result bank in one
+cycle, the collector's write goes first and the streamer's read waits a cycle.
 
 Floorplan
 =========
@@ -550,7 +671,9 @@ Every point's accumulator and shadow registers are clocked through
 ``cse_clock_gate`` (``ICGx1_ASAP7_75t_R``) with ``test_enable`` on
 ``scan_en``. The accumulator gate is enabled by a particle or flag word at the
 accumulate stage that matches or carries ``last``. The shadow gate is enabled
-by the tile's shift enable or the swap.
+by the tile's shift enable or the swap. Both gates are also enabled while the
+tile's ``rst_n`` is low, because the reset is synchronous and needs a clock
+edge to clear the registers behind them.
 
 Power
 =====
