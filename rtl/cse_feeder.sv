@@ -5,8 +5,8 @@
 // words ride the same pipeline so that every stage meets the settings in stream position. A bank
 // may hold the end of one set and the start of the next, and it is handed to the replay when it is
 // full, when its table of set ends is full, or as soon as the replay would otherwise run dry. The
-// head is popped only when, should it be a surviving particle, its bank will be free of replay
-// reads by the cycle it is written.
+// head is popped only when the bank that its write or set end lands in will be free of replay reads
+// by then.
 module cse_feeder
   import cse_pkg::*;
 (
@@ -74,6 +74,8 @@ module cse_feeder
   logic [5:1] stage_closes;
   logic [5:1] scale_tag;
   logic [5:1] cutoff_tag;
+  logic       config_end_behind;
+  logic       pull_end;
 
   always_comb begin
     for (int stage = 1; stage <= 5; stage++) begin
@@ -105,7 +107,7 @@ module cse_feeder
         stream_open <= !head_config & !head_last;
       end
       stage_particle <= {stage_particle[3:1], head_pop & !head_config};
-      stage_closes <= {stage_closes[4:1], head_pop & head_closes};
+      stage_closes <= {stage_closes[4] & !pull_end, stage_closes[3:1], head_pop & head_closes};
       scale_tag <= {scale_tag[4:1], head_pop & head_config & (head_select == SELECT_SCALE)};
       cutoff_tag <= {cutoff_tag[4:1], head_pop & head_config & (head_select == SELECT_CUTOFF)};
     end
@@ -192,19 +194,28 @@ module cse_feeder
   logic                    table_full;
   logic                    holds;
   logic                    tail;
+  logic                    set_end;
 
+  // A configuration word right behind the write stage that closes the open set writes its set end a
+  // cycle early, so a bank that closes in this cycle takes the set end along and the flag rides on
+  // the last particle. Left to the next bank it would become a flag word alone, a broadcast cycle
+  // that a closing scale or cutoff word never gives back. Without a close the word rewrites the same
+  // entry a cycle later, and its bank is already free of replay reads.
   always_comb begin
+    config_end_behind = stage_closes[4] & !stage_particle[4];
+    set_end = stage_closes[5] | config_end_behind;
     close_count = {1'b0, fill_count} + {8'd0, survive};
     full = survive & (fill_count == 8'(PARTICLE_DEPTH - 1));
     table_full = stage_closes[5] & (set_ends == SEGMENT_BITS'(SEGMENTS_PER_BANK - 1));
     holds = (fill_count != 8'd0) | (set_ends != '0) | survive | stage_closes[5];
     close = full | table_full | (replay_ending & holds);
+    pull_end = close & config_end_behind;
     tail = !stage_closes[5] & (open_part | survive);
-    segment_write = survive | stage_closes[5];
+    segment_write = survive | set_end;
     segment_index = set_ends;
-    segment_flag = stage_closes[5];
-    close_last_segment = (stage_closes[5] | tail) ? set_ends : set_ends - 1'b1;
-    close_flags = {1'b0, set_ends} + {{SEGMENT_BITS{1'b0}}, stage_closes[5]};
+    segment_flag = set_end;
+    close_last_segment = (set_end | tail) ? set_ends : set_ends - 1'b1;
+    close_flags = {1'b0, set_ends} + {{SEGMENT_BITS{1'b0}}, set_end};
   end
 
   // Settings of the segment before in replay order. Every segment leaves its settings on the
@@ -220,7 +231,7 @@ module cse_feeder
     if (!rst_n) begin
       previous_scale <= RESET_SCALE;
       previous_cutoff_squared <= RESET_CUTOFF_SQUARED;
-    end else if (stage_closes[5] | (close & tail)) begin
+    end else if (stage_closes[5] | (close & (tail | config_end_behind))) begin
       previous_scale <= last_scale;
       previous_cutoff_squared <= last_cutoff_squared;
     end
