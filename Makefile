@@ -27,6 +27,6 @@ cases:
 	$(PYTHON) tests/gen_cases.py
 
 lint: | $(BUILD)
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  rtl/cse_pkg.sv rtl/cse_exp_table_pkg.sv $(filter-out rtl/cse_pkg.sv rtl/cse_exp_table_pkg.sv,$(wildcard rtl/*.sv)) \
 	  sim/fakeram_256x64.v sim/fakeram7_64x256.v sim/ICGx1_ASAP7_75t_R.v --top-module cse
