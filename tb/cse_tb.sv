@@ -14,6 +14,7 @@ module cse_tb;
   localparam int PROGRESS_LIMIT = 20000;
   localparam int CYCLE_LIMIT = 400000;
   localparam int MAX_REPORTS = 8;
+  localparam int FIRST_STALL_CYCLES = 3000;
 
   // Case file entries
   localparam logic [3:0] KIND_WORD = 4'h0;
@@ -247,6 +248,10 @@ module cse_tb;
       gap_percent = 30;
       long_gap_percent = 1;
       stall_mode = 1;
+
+      // Hold the output off long enough for every result slot to be taken and both particle banks
+      // to fill, so that admission waits and a bank closes full.
+      stall_left = FIRST_STALL_CYCLES;
     end else if (test_name == "reset_drain") begin
       stall_mode = 2;
     end else if (test_name == "random") begin

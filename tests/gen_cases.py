@@ -227,18 +227,38 @@ def workload():
     stream = Stream("workload")
     stream.set_origin(16 * GRID_ONE, 16 * GRID_ONE, 16 * GRID_ONE)
 
-    # Sets fill whole banks. A part-filled bank closing right after a full one leaves the input
-    # waiting while the full bank replays, so other sizes measure below 64 on a correct design.
-    total = 0
-    while total < 3000:
-        count = stream.rng.choice((256, 512))
-        stream.set_of(count)
-        total += count
+    # Mixed in-reach set sizes of 38 and up, with scale and cutoff words between some sets, some
+    # after TLAST and some closing the set themselves
+    stream.set_of(40)
+    stream.set_of(300)
+    stream.open_end()
+    stream.set_cutoff(0x1C00)
+    stream.set_of(100)
+    stream.set_of(600)
+    stream.set_scale(0x0E00)
+    stream.set_of(257)
+    stream.set_of(1000)
+    stream.open_end()
+    stream.set_scale(0x1000)
+    stream.set_cutoff(0x2000)
+    stream.set_of(38)
+    stream.set_of(513)
+    stream.set_of(64)
+    stream.set_cutoff(0x1E00)
+    stream.set_of(200)
+    stream.set_of(45)
     return stream
 
 
 def config_order():
     stream = Stream("config_order")
+
+    # the replay keeps up at the start, so three dropped particles let the bank close first
+    stream.set_of(30)
+    stream.open_end()
+    for _ in range(3):
+        stream.outside()
+    stream.set_scale(0x1000)
 
     # scale word right after TLAST
     stream.set_of(12)
@@ -292,6 +312,25 @@ def config_order():
     stream.open_end()
     stream.set_origin(0x0100, 0x0100, 0x0100)
     stream.set_of(2)
+
+    # Dropped particles after the last survivors let their bank close, so the configuration word
+    # that closes the set finds an empty bank and the replay sends a flag word alone. The replay
+    # runs a few dozen words behind here, so most cases drop more than that.
+    for count, dropped, select in ((60, 80, model.SELECT_CUTOFF), (45, 70, model.SELECT_SCALE),
+                                   (90, 64, 0x9), (38, 60, model.SELECT_ORIGIN)):
+        stream.set_of(count)
+        stream.open_end()
+        for _ in range(dropped):
+            stream.outside()
+        if select == model.SELECT_CUTOFF:
+            stream.set_cutoff(0x1A00)
+        elif select == model.SELECT_SCALE:
+            stream.set_scale(0x1100)
+        elif select == model.SELECT_ORIGIN:
+            stream.set_origin(0x0180, 0x0100, 0x0140)
+        else:
+            stream.config(select, 0x1234)
+    stream.set_of(3)
     return stream
 
 
@@ -351,6 +390,31 @@ def short_sets():
     stream.set_of(2)
     for _ in range(6):
         stream.set_of(2)
+
+    # While the replay pads for the short sets ahead, sets of 38 and up with a few shorter ones
+    # between them fill a bank's table of four set ends well before it holds 256 survivors.
+    for count in (3, 38, 40, 38, 12, 44, 38, 5, 39, 41):
+        stream.set_of(count)
+    stream.set_of(300)
+
+    # runs of one-particle sets, some dropped, between long sets
+    for number in range(16):
+        if number % 5 == 4:
+            stream.outside(last=1)
+        else:
+            stream.inside(last=1)
+    stream.set_of(120)
+    for _ in range(9):
+        stream.inside(last=1)
+    stream.set_of(38)
+
+    # every size from 1 to 37 mixed with long sets
+    sizes = list(range(1, 38))
+    stream.rng.shuffle(sizes)
+    for number, count in enumerate(sizes):
+        stream.set_of(count)
+        if number % 6 == 5:
+            stream.set_of(stream.rng.choice((38, 257, 300, 600)))
     return stream
 
 
@@ -376,6 +440,13 @@ def set_sizes():
     stream.set_of(600, dropped=0.1)
     stream.set_of(512)
 
+    # last particle out of reach after the bank with the set's survivors has closed
+    for count, dropped in ((50, 6), (300, 1), (41, 15)):
+        stream.set_of(count)
+        stream.open_end()
+        for number in range(dropped):
+            stream.outside(last=int(number == dropped - 1))
+
     # full charge on grid points wraps the accumulators both ways
     for number in range(800):
         if number % 8 < 5:
@@ -385,6 +456,21 @@ def set_sizes():
     stream.close_end()
     stream.set_of(3)
     return stream
+
+
+def edge_offsets(target):
+    """Offsets (ex, ey), in LSBs of Q3.12, whose squares add up to target."""
+    first = 0
+    while model.square(first + 1) <= target:
+        first += 1
+    for ex in range(first, max(first - 64, 0), -1):
+        for ey in range(0, 400):
+            total = model.square(ex) + model.square(ey)
+            if total == target:
+                return ex, ey
+            if total > target:
+                break
+    raise RuntimeError(f"no offsets for r2 {target}")
 
 
 def formats():
@@ -442,6 +528,28 @@ def formats():
     for step in range(8):
         stream.offset(0x02D0 + step * 8, 0x0100, 0x0100, 20000, last=int(step == 7))
 
+    # Pairs one step either side of the cutoff squared. At scale 1/16 the scaled offset equals the
+    # Q8.8 offset, so r2 at point (0, 0, 0) can be set to any value.
+    stream.set_origin(0x4000, 0x4000, 0x4000)
+    stream.set_scale(0x0100)
+    for cutoff in (0x1234, 0x1A5F, 0x2345, 0x2C8B, 0x0F0F):
+        stream.set_cutoff(cutoff)
+        limit = model.cutoff_squared(cutoff)
+        for target in (limit - 2, limit - 1, limit, limit + 1):
+            ex, ey = edge_offsets(target)
+            stream.offset(-ex, -ey, 0, stream.charge())
+        stream.close_end()
+
+    # point positions at each clamp threshold of k * scale and one step above it
+    stream.set_origin(0x0400, 0x0400, 0x0400)
+    stream.set_cutoff(0x1800)
+    for scale in (0x2AAA, 0x2AAB, 0x3FFF, 0x4000, 0x7FFF, 0x8000):
+        stream.set_scale(scale)
+        for k in range(4):
+            stream.offset(k * GRID_ONE, k * GRID_ONE, k * GRID_ONE, stream.charge())
+            stream.offset(k * GRID_ONE - 0x20, k * GRID_ONE + 0x10, k * GRID_ONE - 0x08, stream.charge())
+        stream.close_end()
+
     # settings outside the legal range
     for scale, cutoff in ((0x0000, 0x2000), (0xFFFF, 0x1000), (0x1000, 0x0000), (0x1000, 0xFFFF),
                           (0x2000, 0x4000), (0x2800, 0x2000), (0x0100, 0x7FFF)):
@@ -468,6 +576,11 @@ def formats():
 def stalls():
     stream = Stream("stalls")
     stream.set_origin(0x0200, 0x0300, 0x0100)
+
+    # more set ends than result slots while the output is held off, then a long set
+    for _ in range(20):
+        stream.set_of(stream.rng.randint(1, 40))
+    stream.set_of(700)
     for number in range(40):
         if number % 7 == 3:
             stream.set_scale(stream.rng.choice((0x0C00, 0x1000, 0x1200)))
@@ -518,6 +631,16 @@ def reset_input():
     stream.after_reset()
     stream.set_of(3)
     stream.set_of(40)
+
+    # a single sampled low while short sets hold the input back and the input queue is full
+    for _ in range(16):
+        stream.set_of(1)
+    stream.reset(low=1)
+    for _ in range(6):
+        stream.set_of(1)
+    stream.after_reset()
+    stream.set_of(2)
+    stream.set_of(40)
     return stream
 
 
@@ -544,7 +667,8 @@ def reset_drain():
     # Short resets in the middle of a pass, first for the two-cycle minimum and then for a single
     # sampled low, which still gives one edge of internal reset. At half scale every particle near
     # the block centre matches all 64 points, so the products left in the point pipelines must not
-    # reach the accumulators once the reset ends.
+    # reach the accumulators once the reset ends. The replay runs only a few words behind the
+    # input, so the reset falls a few cycles after the last word of the set is taken.
     for low in (2, 1):
         stream.set_origin(0x0400, 0x0400, 0x0400)
         stream.set_scale(0x0800)
@@ -552,7 +676,7 @@ def reset_drain():
             jitter = [stream.rng.randint(-0x20, 0x20) for _ in range(3)]
             stream.offset(0x180 + jitter[0], 0x180 + jitter[1], 0x180 + jitter[2], stream.charge(),
                           last=int(number == 255))
-        stream.reset(wait=100, low=low)
+        stream.reset(wait=4, low=low)
         stream.after_reset()
         stream.set_of(9)
         stream.set_of(2)
