@@ -16,8 +16,10 @@ top has been judged yet. The four-state reset simulation
 yet.
 
 Row T1 comes from a throughput measurement on the RTL, not from a review. Its
-fix changes the architecture, so it gets its own review in the same way, and
-the findings of that review will be added to this table.
+fix changed the architecture, so it got its own review in the same way: a
+reviewer who had no part in it read only the requirements, the specification
+and the interface, and worked cases cycle by cycle. Rows S1 and S2 are its
+findings.
 
 .. list-table::
    :header-rows: 1
@@ -169,5 +171,34 @@ the findings of that review will be added to this table.
      - A bank holds segments of up to four sets and closes when it is full,
        at its fourth set end or when the replay runs dry.
      - ``+test=workload`` (mixed set sizes)
-     - not run yet in the bench, 64.000 on mixed workloads made with the
-       model (``runs/02-throughput-mixed-sets.rst``)
+     - passes, 64.000 with sets of 38 to 1000 particles
+       (``runs/02-throughput-mixed-sets.rst``)
+   * - S1
+     - Sets of 38 or more, each closed by a configuration word that changes
+       the scale. When the bank closed because the replay ran dry between the
+       set's last particle and that word, the set end landed in the next bank
+       as a flag word alone, so the set took one broadcast cycle more than
+       the input gave it. The lag grew until a bank filled while the other was
+       still replayed, and the input stalled (first stall at cycle 13,627 in
+       an aimed stream of sets of 38 to 77).
+     - high
+     - A closing configuration word one stage behind the write stage puts its
+       set end into the closing bank, so the flag rides on the set's last
+       particle.
+     - ``+test=workload`` (two sets closed by configuration words); the aimed
+       stream of 15,649 words in a scratch run
+     - passes in the bench; the aimed stream and random streams of 700,000
+       words ran with no stall, but the aimed stream is longer than the
+       bench's case memories and is not a bench run
+   * - S2
+     - All 16 result slots held with ``m_axis_tready`` low, a set of 256
+       in-reach particles without TLAST, then a scale word. Read literally,
+       the ready rule gated only surviving particles, so the closing word
+       could write its set end into a bank that was closed and waiting.
+     - medium
+     - None needed in the RTL: the feeder's acceptance already holds any word
+       while a word ahead may fill the bank and the other bank is not free.
+       The specification now says that set ends are gated like survivors.
+     - ``+test=stalls`` (admission waits for 3,000 cycles); the exact case in
+       a scratch run
+     - passes

@@ -78,6 +78,15 @@ a dropped TLAST particle ends it after its earlier part went to the previous
 bank. Its segment then holds no particle, and the replay sends a flag word
 alone at that point of the pass.
 
+A closing configuration word that is one stage behind the write stage when
+the fill bank closes writes its set end into the closing bank a cycle early,
+so the flag rides on the set's last particle. Without this, a set closed by a
+change of scale or cutoff right after a dry close would cost a flag word
+alone and a configuration word, one broadcast cycle more than the input gave
+it, and the lag would grow until the input stalled. A set end lands in the
+next bank as a flag word alone only when the closing word comes two or more
+cycles after the close.
+
 Each bank has a table with one entry per segment. An entry holds the bank
 address after the segment's last survivor, its flag, its scale and cutoff
 squared, and whether these settings differ from those of the segment before it
@@ -442,7 +451,8 @@ take yet. ``s_axis_tready`` is registered and stays high while a word landing
 in the cycle would still leave one register free.
 
 The feeder pops the head of the queue only if, should the word be a surviving
-particle, its bank will be writable when the word reaches the write stage,
+particle or a set end, its bank will be writable when the word reaches the
+write stage,
 ``FEEDER_DEPTH`` = 6 cycles after the pop. A particle ahead of it that has not
 reached the reach test yet is counted as a survivor. The head goes to the fill
 bank, or to the other bank when a word ahead of it may take the fill bank's
