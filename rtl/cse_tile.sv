@@ -175,45 +175,41 @@ module cse_tile
   end
 
   // Point positions
-  logic [15:0] scale_source;
-  logic [14:0] position [COORDINATES];
-
-  always_comb begin
-    if (!rst_n) begin
-      scale_source = RESET_SCALE;
-    end else begin
-      scale_source = word_data[15:0];
-    end
-  end
-
-  // g = min(k * scale, 32767), with k at most 2 * POINT_DEPTH - 1
-  // The clamp compares the scale with a constant per k, beside the adder rather than after it.
-  for (genvar coordinate = 0; coordinate < COORDINATES; coordinate++) begin : g_position
-    logic [2:0]  index;
+  // g = min(k * scale, 32767), with k at most 2 * POINT_DEPTH - 1. The clamp compares the scale
+  // with a constant per k, beside the adder rather than after it.
+  function automatic logic [14:0] position_of(input logic [2:0] index, input logic [15:0] scale);
     logic [14:0] product;
     logic        overflow;
-
-    assign index = coordinate_index[coordinate];
-    assign product = (index[0] ? scale_source[14:0] : 15'd0)
-                   + (index[1] ? {scale_source[13:0], 1'b0} : 15'd0)
-                   + (index[2] ? {scale_source[12:0], 2'b0} : 15'd0);
-
-    always_comb begin
-      overflow = 1'b0;
-      for (int multiple = 1; multiple < 8; multiple++) begin
-        if (index == 3'(multiple)) begin
-          overflow = scale_source > 16'(32767 / multiple);
-        end
+    product = (index[0] ? scale[14:0] : 15'd0)
+            + (index[1] ? {scale[13:0], 1'b0} : 15'd0)
+            + (index[2] ? {scale[12:0], 2'b0} : 15'd0);
+    overflow = 1'b0;
+    for (int multiple = 1; multiple < 8; multiple++) begin
+      if (index == 3'(multiple)) begin
+        overflow = scale > 16'(32767 / multiple);
       end
     end
+    return overflow ? 15'h7fff : product;
+  endfunction
+
+  logic [14:0] position [COORDINATES];
+
+  // The reset value comes from the tile number alone, so the reset reaches these registers
+  // through a multiplexer and not through the multiplier.
+  for (genvar coordinate = 0; coordinate < COORDINATES; coordinate++) begin : g_position
+    logic [2:0]  index;
+    logic [14:0] reset_position;
+    logic [14:0] next_position;
+
+    assign index = coordinate_index[coordinate];
+    assign reset_position = position_of(index, RESET_SCALE);
+    assign next_position = position_of(index, word_data[15:0]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n || (word_valid && word_config)) begin
-        if (overflow) begin
-          position[coordinate] <= 15'h7fff;
-        end else begin
-          position[coordinate] <= product[14:0];
-        end
+      if (!rst_n) begin
+        position[coordinate] <= reset_position;
+      end else if (word_valid && word_config) begin
+        position[coordinate] <= next_position;
       end
     end
   end
