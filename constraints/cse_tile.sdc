@@ -1,0 +1,94 @@
+# cse_tile timing constraints, in ps and fF
+
+# A mode file read ahead of this one may set ::cse_tile_mode (func or shift). The flow reads
+# this file alone, which gives the functional clock with scan_en free, so that repair also
+# sees the shift paths.
+set clk_period 889
+if {[info exists ::cse_tile_mode] && $::cse_tile_mode eq "shift"} {
+    set clk_period 5000
+}
+
+# Clock
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Port drive and load
+# The timing views are written with ::cse_tile_views set and no driving cell, because
+# write_timing_model would add the driver's delay to every arc of the model.
+if {![info exists ::cse_tile_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the tile's registers
+source /opt/signoff/sdc.tcl
+set reference [at_mean_arrival clk]
+
+# Neighbour tiles
+# A neighbour path runs from a register in one tile through its output port, at most 10 um of
+# channel and the next tile's input port into a register. Of the 859 ps left after setup
+# uncertainty we set aside 25 ps for the channel and 40 ps for the clock skew that the top may
+# leave between neighbouring tiles. Each tile is checked on its own half against a budget for
+# the other half, and takes the 30 ps uncertainty again, so the input and output maxima must add
+# up to at least 859 + 25 + 40 = 924 ps. With 470 ps each, either half gets 389 ps.
+# Hold must be met inside the tiles, since no top-level cell may sit on these nets. An output
+# may change no sooner than 30 ps after the mean clock edge (-20 ps here plus the 10 ps hold
+# uncertainty). An input allows its data to change 10 ps early, so its own path must give the
+# register's hold time plus 20 ps. The 30 + 20 ps cover the 40 ps of skew and 10 ps of hold
+# uncertainty in the flat path.
+set neighbour_inputs [get_ports {bcast_west_* drain_east_*}]
+set neighbour_outputs [get_ports {bcast_east_* drain_west_*}]
+set_input_delay {*}$reference -max 470 $neighbour_inputs
+set_input_delay {*}$reference -min -10 $neighbour_inputs
+set_output_delay {*}$reference -max 470 $neighbour_outputs
+set_output_delay {*}$reference -min -20 $neighbour_outputs
+
+# Row-head broadcast and its feedthrough
+# One strip register drives the lower head's bcast_south and the lower west tile's
+# ft_bcast_south, and that tile's ft_bcast_north reaches the upper head's bcast_south across the
+# channel. The budget is 180 ps for the strip from its clock to the tile pins, 200 ps through the
+# feedthrough, 25 ps of channel and 40 ps of skew between strip and tiles: 445 ps, under the
+# 470 ps that bcast_south takes like bcast_west. The feedthrough is checked between the lower
+# tile's own clock edges, with 220 ps in (180 + 40) and 439 ps out (25 + 389 + 25 to spare),
+# which leaves it 889 - 30 - 220 - 439 = 200 ps.
+# The strip keeps its broadcast at least 30 ps behind its own clock, so both south inputs take
+# the -10 ps minimum of the neighbour inputs. The feedthrough passes the margins on, so its
+# output minimum only asks for a delay that is not negative.
+set_input_delay {*}$reference -max 470 [get_ports bcast_south_*]
+set_input_delay {*}$reference -min -10 [get_ports bcast_south_*]
+set_input_delay {*}$reference -max 220 [get_ports ft_bcast_south_*]
+set_input_delay {*}$reference -min -10 [get_ports ft_bcast_south_*]
+set_output_delay {*}$reference -max 439 [get_ports ft_bcast_north_*]
+set_output_delay {*}$reference -min 20 [get_ports ft_bcast_north_*]
+
+# Drain toward the collector
+# drain_south is the same register as drain_west and has its budget. The upper row's drain
+# crosses the channel into ft_drain_north and leaves the lower west tile at ft_drain_south, and
+# the collector gets 180 ps to its capture registers plus 40 ps of skew. This mirrors the
+# broadcast: 439 ps in, 220 ps out and 200 ps through the tile.
+set_output_delay {*}$reference -max 470 [get_ports drain_south_*]
+set_output_delay {*}$reference -min -20 [get_ports drain_south_*]
+set_input_delay {*}$reference -max 439 [get_ports ft_drain_north_*]
+set_input_delay {*}$reference -min -10 [get_ports ft_drain_north_*]
+set_output_delay {*}$reference -max 220 [get_ports ft_drain_south_*]
+set_output_delay {*}$reference -min 20 [get_ports ft_drain_south_*]
+
+# Reset, tile number and scan enable
+# These come from strip registers or ties over long top-level routes. The top keeps its own
+# skew on them covered, hence the zero minimum.
+set control_inputs [get_ports {rst_n tile_id[*] scan_en}]
+set_input_delay {*}$reference -max 400 $control_inputs
+set_input_delay {*}$reference -min 0 $control_inputs
+
+# Scan data
+# The top's scan pins take 20% of the period and the route from them to a tile about as much.
+set scan_budget [expr {0.4 * $clk_period}]
+set_input_delay {*}$reference -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$reference -min 0 [get_ports scan_in*]
+set_output_delay {*}$reference -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$reference -min 0 [get_ports scan_out*]

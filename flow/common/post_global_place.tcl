@@ -1,0 +1,3 @@
+# After global placement: scan, then port buffers
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
