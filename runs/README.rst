@@ -1,0 +1,64 @@
+Runs
+====
+
+Every flow run that decided something, with the record that explains it.
+Slack is in ps at SS for setup and at FF for hold, after the stage named.
+Area is the standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - p1
+     - cse_tile
+     - placement
+     - -387.3
+     - -320,488
+     - -1.6
+     - not routed
+     - not routed
+     - 5,093
+     - ``04-tile-placement.rst``
+   * - p2
+     - cse_tile
+     - placement
+     - -170.5
+     - -4,058
+     - -1.9
+     - not routed
+     - not routed
+     - 4,609
+     - ``04-tile-placement.rst``
+   * - p3
+     - cse_tile
+     - placement
+     - -192.0
+     - -5,516
+     - -1.5
+     - not routed
+     - not routed
+     - 4,608
+     - ``04-tile-placement.rst``
+   * - p4
+     - cse_tile
+     - placement, views
+     - -88.4
+     - -2,867
+     - -2.1
+     - not routed
+     - not routed
+     - 4,617
+     - ``04-tile-placement.rst``
+
+Other records: ``01-tile-synthesis.rst`` (cell count and outline),
+``02-throughput-mixed-sets.rst`` (bank segments),
+``03-verilator-slice-write.rst`` (a simulator fault in the mutant run).
