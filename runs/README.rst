@@ -3,7 +3,7 @@ Runs
 
 Every flow run that decided something, with the record that explains it.
 Slack is in ps at SS for setup and at FF for hold, after the stage named.
-Area is the standard-cell area without taps and fill.
+Area is the placed instance area with taps, as the flow reports it.
 
 .. list-table::
    :header-rows: 1
