@@ -1,9 +1,9 @@
 # Sign-off runs, the checks of every landing and the floorplan check
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 CI_OUT := $(BUILD)/ci
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,goals,mutants
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
@@ -21,12 +21,13 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform-config $(PLATF
 FLOORPLAN_PENDING = $(if $(wildcard signoff/pending),--pending signoff/pending)
 FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
 
-.PHONY: ci signoff lock floorplan-tile floorplan-top floorplan-bad-case \
+.PHONY: ci signoff lock floorplan-tile floorplan-top floorplan-bad-case ci-reset-sim ci-reset-sim-bad-case \
         ci-tile-function ci-top-function ci-tile-flow ci-tile-early ci-top-early ci-floorplan-tile ci-floorplan-bad-case
 
 # Checks of every landing
 # Each step leaves a status file, so that one failure doesn't hide the others and the count at the end is complete.
-CI_STEPS := tile-function top-function tile-flow tile-early top-early floorplan-tile floorplan-bad-case
+CI_STEPS := tile-function top-function tile-flow tile-early top-early floorplan-tile floorplan-bad-case \
+            reset-sim reset-sim-bad-case
 
 ci: | $(BUILD)
 	rm -rf $(CI_OUT)
@@ -69,6 +70,12 @@ ci-floorplan-tile: ci-tile-flow
 
 ci-floorplan-bad-case:
 	$(call ci_step,floorplan-bad-case,$(MAKE) --no-print-directory floorplan-bad-case)
+
+ci-reset-sim:
+	$(call ci_step,reset-sim,$(MAKE) --no-print-directory reset-sim)
+
+ci-reset-sim-bad-case:
+	$(call ci_step,reset-sim-bad-case,$(MAKE) --no-print-directory reset-sim-bad-case)
 
 # Floorplan and scan targets
 floorplan-tile: | $(BUILD)
