@@ -29,7 +29,8 @@ CSE_TOP_SYNTH_INPUTS = $(CSE_TOP_RTL) $(CSE_TOP_TILE_FILES) $(CSE_TOP_CONFIG) co
   flow/cse/synth_post.tcl
 CSE_TOP_FLOORPLAN_INPUTS = $(CSE_TOP_CONFIG) $(addprefix flow/cse/,outline.tcl macro_place.tcl pdn.tcl) \
   $(addprefix $(CSE_TOP_COMMON)/,dont_use.tcl scan_swap.tcl)
-CSE_TOP_PLACE_INPUTS = $(CSE_TOP_CONFIG) $(CSE_TOP_COMMON)/scan_stitch.tcl
+CSE_TOP_PLACE_INPUTS = flow/cse/place.mk flow/cse/head_registers.tcl flow/cse/post_resize.tcl \
+  $(addprefix $(CSE_TOP_COMMON)/,post_global_place.tcl scan_stitch.tcl port_buffers.tcl)
 
 # A stage runs again only when the content of its inputs, or of the stage
 # before it, has changed; file dates are not looked at.
@@ -48,7 +49,7 @@ define cse_top_stage
 	fi
 endef
 
-.PHONY: cse-synth cse-floorplan cse-place cse-report-place cse-clean
+.PHONY: cse-synth cse-floorplan cse-place cse-report-place cse-place-image cse-clean
 
 cse-synth: | $(BUILD)
 	$(call cse_top_stage,synth,$(CSE_TOP_SYNTH_INPUTS),,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb)
@@ -65,6 +66,12 @@ cse-report-place: cse-place
 	  $(call cse_top_orfs,CSE_MODE=$$mode) run RUN_SCRIPT=$(abspath flow/cse/report_place.tcl) \
 	    RUN_LOG_NAME_STEM=cse_place_$$mode; \
 	done
+
+# Placement picture, rendered offscreen
+cse-place-image: cse-place
+	cd $(CSE_TOP_BUILD) && QT_QPA_PLATFORM=offscreen CSE_PLACE_ODB=$(abspath $(CSE_TOP_RESULTS))/3_place.odb \
+	  CSE_PLACE_IMAGE=$(abspath $(CSE_TOP_BUILD))/cse_place.png \
+	  openroad -gui -no_splash -exit $(abspath flow/cse/place_image.tcl) < /dev/null
 
 cse-clean:
 	rm -rf $(CSE_TOP_BUILD)

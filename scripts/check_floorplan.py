@@ -43,6 +43,12 @@ BANK_PAIRS = [("u_particle_ram_a/u_ram", "u_particle_ram_b/u_ram"), ("u_result_r
 
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
 PASS_CELLS = re.compile(r"^(BUF|INV|HB|CKINV)")
+TIE_CELLS = re.compile(r"^TIE(LO|HI)")
+
+# Tile pins of the links between neighbours. An upper-row tile also takes its broadcast in at
+# bcast_south and sends its drain out at drain_south, through the lower tile's feedthroughs.
+NEIGHBOUR_OUTPUTS = ("bcast_east_", "drain_west_", "ft_bcast_north_")
+NEIGHBOUR_INPUTS = ("bcast_west_", "drain_east_", "ft_drain_north_")
 
 
 class Unreadable(Exception):
@@ -439,14 +445,24 @@ class Checks:
                     f"{len(macros)} macros, halo {clear_x:g} x {clear_y:g} um")
 
     def neighbour_nets(self):
+        """Each link from a tile's neighbour output joins tile pins and nothing else. The clock, the
+        reset, scan and the broadcast from the strip may reach several tiles and are not links."""
         faults, count = [], 0
         for net, entry in self.layout["nets"].items():
-            tiles = [one for one, _ in entry["connections"] if one.startswith("u_tile_r")]
-            if len(tiles) >= 2:
+            kinds = [(one, pin, neighbour_pin(one, pin)) for one, pin in entry["connections"]]
+            outputs = [(one, pin) for one, pin, kind in kinds if kind == "out"]
+            inputs = [(one, pin) for one, pin, kind in kinds if kind == "in"]
+            others = [f"{one}/{pin}" for one, pin, kind in kinds if not one.startswith("u_tile_r")]
+            if outputs and len(entry["connections"]) > 1:
                 count += 1
-                others = [f"{one}/{pin}" for one, pin in entry["connections"] if not one.startswith("u_tile_r") and one != "PIN"]
+                tiles = {one for one, _, _ in kinds if one.startswith("u_tile_r")}
                 if others:
-                    faults.append(f"{net} between tiles also reaches {others[:3]}")
+                    faults.append(f"{net} from {outputs[0][0]}/{outputs[0][1]} also reaches {others[:3]}")
+                elif len(tiles) < 2 or not inputs:
+                    faults.append(f"{net} from {outputs[0][0]}/{outputs[0][1]} reaches no neighbour input")
+            elif inputs and not all(one != "PIN" and TIE_CELLS.match(self.layout["components"][one]["master"])
+                                    for one, _, kind in kinds if not one.startswith("u_tile_r")):
+                faults.append(f"{inputs[0][0]}/{inputs[0][1]} is driven by {others[:3]}, not by a tile or a tie")
         if not count:
             faults.append("no net joins two tiles")
         self.record("neighbour_nets", faults, f"{count} nets between tiles")
@@ -478,6 +494,17 @@ class Checks:
                 if one != "PIN" and PASS_CELLS.match(self.layout["components"][one]["master"]):
                     waiting += [net_of.get((one, other)) for other in self.masters[self.layout["components"][one]["master"]]["pins"] if other != name]
         return False
+
+
+def neighbour_pin(instance, pin):
+    if not instance.startswith("u_tile_r"):
+        return None
+    upper = instance.startswith("u_tile_r1")
+    if pin.startswith(NEIGHBOUR_OUTPUTS) or (upper and pin.startswith("drain_south_")):
+        return "out"
+    if pin.startswith(NEIGHBOUR_INPUTS) or (upper and pin.startswith("bcast_south_")):
+        return "in"
+    return None
 
 
 def pending_rows(path):

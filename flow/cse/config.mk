@@ -61,17 +61,13 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(CSE_FLOW_DIR)/pdn.tcl
 
-# Placement
-# The strip's own chains are scan_in[35:32] to scan_out[35:32]. The stitching
-# hook buffers the ports once the chains reach them.
-export PLACE_DENSITY = 0.45
-export SCAN_CHAINS = 4
-export SCAN_FIRST_CHAIN = 32
-export DONT_BUFFER_PORTS = 1
-export POST_GLOBAL_PLACE_TCL = $(CSE_COMMON_DIR)/scan_stitch.tcl
+# Timing repair, from the floorplan on
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
+
+# Placement settings are kept apart, so that a change there reruns placement alone.
+include $(CSE_FLOW_DIR)/place.mk
 
 # Routing: signals on M2 to M7, M8 and M9 carry supply only
 export MIN_ROUTING_LAYER = M2

@@ -37,6 +37,10 @@ if {$mode eq "func"} {
   worst_path "Input stream ready" -corner slow -path_delay max -to [get_ports s_axis_tready]
   worst_path "Output stream" -corner slow -path_delay max -to [get_ports {m_axis_t*}]
   worst_path "Output stream ready" -corner slow -path_delay max -from [get_ports m_axis_tready]
+  worst_path "Particle bank read" -corner slow -path_delay max \
+    -from [get_cells {u_particle_ram_a/u_ram u_particle_ram_b/u_ram}]
+  worst_path "Result bank read" -corner slow -path_delay max \
+    -from [get_cells {u_result_ram_a/u_ram u_result_ram_b/u_ram}]
 }
 worst_path "Worst setup" -corner slow -path_delay max
 worst_path "Worst hold" -corner fast -path_delay min
@@ -81,6 +85,46 @@ foreach {prefix role} {bcast_south_ driver ft_bcast_south_ driver drain_south_ l
   }
   puts [format "%s* %s: %d cells, mean %.1f um, farthest %.1f um from the pin" $prefix $role \
     [llength $distances] [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances]]
+}
+
+# Strip side of the head budgets
+# The tile gives the strip 180 ps from its clock to ft_bcast_south, and 180 ps
+# from ft_drain_south to the capture registers, setup included. Clocks are
+# still ideal here, so the clock edge is at 0 and the capture edge at the period.
+if {$mode eq "func"} {
+  set limit 180.0
+  set worst_arrival 0.0
+  set worst_slew 0.0
+  foreach pin [get_pins {u_tile_r0c0/bcast_south_* u_tile_r0c0/ft_bcast_south_*}] {
+    foreach edge {rise fall} {
+      set worst_arrival [expr {max($worst_arrival, [get_property $pin arrival_max_$edge])}]
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max_$edge])}]
+    }
+  }
+  puts [format "\nbroadcast at u_tile_r0c0 south pins: latest %.1f ps (limit %.0f), slew %.1f ps" \
+    $worst_arrival $limit $worst_slew]
+
+  set capture_edge [expr {[get_property [get_clocks clk] period] - 30.0}]
+  set worst_used 0.0
+  set worst_drain "no path"
+  foreach pin [get_pins {u_tile_r0c0/drain_south_* u_tile_r0c0/ft_drain_south_*}] {
+    set path [find_timing_paths -through $pin -path_delay max]
+    if {$path eq ""} { continue }
+    set points [get_property $path points]
+    set at_pin {}
+    foreach point $points {
+      if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+        set at_pin [get_property $point arrival]
+      }
+    }
+    set used [expr {$capture_edge - [get_property $path slack] - $at_pin}]
+    if {$used > $worst_used} {
+      set worst_used $used
+      set worst_drain "[get_full_name $pin] to [get_full_name [get_property [lindex $points end] pin]]"
+    }
+  }
+  puts [format "drain from u_tile_r0c0 south pins to capture: %.1f ps with setup (limit %.0f), %s" \
+    $worst_used $limit $worst_drain]
 }
 
 # Channels between tiles

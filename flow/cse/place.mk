@@ -1,0 +1,11 @@
+# cse top: placement settings, included by config.mk
+
+# The strip's own chains are scan_in[35:32] to scan_out[35:32]. Ports are
+# buffered after global placement, once the chains reach them.
+export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CSE_FLOW_DIR)/head_registers.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 32
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(CSE_COMMON_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(CSE_FLOW_DIR)/post_resize.tcl
