@@ -326,7 +326,7 @@ class Checks:
                 if net is None:
                     faults.append(f"chain {index} stops at {here[0]}/{here[1]}, which drives no net")
                     break
-                following = [(one, pin) for one, pin in nets[net]["connections"] if (one, pin) != here and self.is_scan_sink(one, pin)]
+                following = self.chain_sinks(net, here, net_of)
                 if len(following) != 1:
                     faults.append(f"chain {index}: net {net} feeds {len(following)} scan inputs or buffers")
                     break
@@ -355,9 +355,26 @@ class Checks:
             faults.append(f"chains are not balanced: {min(lengths.values())} to {max(lengths.values())} flops")
         self.record("scan_chains", faults, f"{len(lengths)} of {len(expected)} chains traced, lengths {sorted(lengths.values())}, {len(flops)} flops")
 
+    def chain_sinks(self, net, here, net_of, depth=8):
+        """Where a chain goes from a net: a scan input or output port on the net itself, else a
+        buffer or inverter that leads to one within a few stages. A flop's output may also feed
+        functional buffers, which the chain never passes."""
+        nets, components = self.layout["nets"], self.layout["components"]
+        sinks = [(one, pin) for one, pin in nets[net]["connections"] if (one, pin) != here and self.is_scan_sink(one, pin)]
+        direct = [(one, pin) for one, pin in sinks if one == "PIN" or pin == "SI"]
+        if direct:
+            return direct
+        leading = []
+        for one, pin in sinks:
+            outputs = [name for name, entry in self.masters[components[one]["master"]]["pins"].items() if entry["direction"] == "OUTPUT"]
+            following = net_of.get((one, outputs[0])) if len(outputs) == 1 else None
+            if following is not None and depth > 0 and self.chain_sinks(following, (one, outputs[0]), net_of, depth - 1):
+                leading.append((one, pin))
+        return leading
+
     def is_scan_sink(self, one, pin):
         if one == "PIN":
-            return self.layout["pins"].get(pin, {}).get("direction") == "OUTPUT"
+            return pin.startswith("scan_out") and self.layout["pins"].get(pin, {}).get("direction") == "OUTPUT"
         master = self.layout["components"][one]["master"]
         if pin == "SI" and master.startswith("SDF"):
             return True
@@ -432,7 +449,9 @@ class Checks:
                 continue
             box = footprint(one, self.masters)
             for macro, area in macros.items():
-                if box[0] < area[2] + clear_x and box[2] > area[0] - clear_x and box[1] < area[3] + clear_y and box[3] > area[1] - clear_y:
+                # A cell that abuts the keep-out edge is outside it
+                if (box[0] < area[2] + clear_x - EXACT_UM and box[2] > area[0] - clear_x + EXACT_UM
+                        and box[1] < area[3] + clear_y - EXACT_UM and box[3] > area[1] - clear_y + EXACT_UM):
                     faults.append(f"{name} lies within the keep-out of {macro}")
         for pin, entry in self.layout["pins"].items():
             if not any(fnmatch.fnmatchcase(pin, pattern) for pattern in ("s_axis_*", "m_axis_*")) or not entry["shapes"]:
