@@ -58,6 +58,26 @@ Area is the placed instance area with taps, as the flow reports it.
      - not routed
      - 4,617
      - ``04-tile-placement.rst``
+   * - t1
+     - cse
+     - placement
+     - -107.3
+     - -10,794
+     - -15.0
+     - not routed
+     - not routed
+     -
+     - ``05-top-placement.rst``
+   * - t3
+     - cse
+     - placement, trial global route
+     - -15.3
+     - -29.0
+     - -15.4
+     - 0 (trial, before clock tree)
+     - not routed
+     - 2,928 (strip logic)
+     - ``05-top-placement.rst``
 
 Other records: ``01-tile-synthesis.rst`` (cell count and outline),
 ``02-throughput-mixed-sets.rst`` (bank segments),
