@@ -63,7 +63,7 @@ ci-tile-early: ci-tile-flow
 # The top is placed only by a whole build, so every landing judges its synthesized netlist.
 # Its synthesis reads the tile's views, which come from the placed tile.
 ci-top-early: ci-tile-flow
-	$(call ci_step,top-early,$(MAKE) --no-print-directory cse_tile-views cse-synth && $(SIGNOFF) run signoff/cse.toml --early $(TOP_SYNTH) -j $(SIGNOFF_CORES) --out $(CI_OUT)/signoff.cse.early)
+	$(call ci_step,top-early,$(MAKE) --no-print-directory cse_tile-views && $(MAKE) --no-print-directory cse-synth && $(SIGNOFF) run signoff/cse.toml --early $(TOP_SYNTH) -j $(SIGNOFF_CORES) --out $(CI_OUT)/signoff.cse.early)
 
 ci-floorplan-tile: ci-tile-flow
 	$(call ci_step,floorplan-tile,$(MAKE) --no-print-directory floorplan-tile)
@@ -100,7 +100,8 @@ floorplan-bad-case:
 
 # Full sign-off, tile first, since the top's check 'levels' reads the tile's report
 signoff: | $(BUILD)
-	$(MAKE) --no-print-directory cse_tile-final cse_tile-views
+	$(MAKE) --no-print-directory cse_tile-final
+	$(MAKE) --no-print-directory cse_tile-views
 	$(MAKE) --no-print-directory cse-final
 	status=0; \
 	$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_CORES) || status=1; \
