@@ -78,12 +78,29 @@ set_input_delay {*}$reference -min -10 [get_ports ft_drain_north_*]
 set_output_delay {*}$reference -max 220 [get_ports ft_drain_south_*]
 set_output_delay {*}$reference -min 20 [get_ports ft_drain_south_*]
 
-# Reset, tile number and scan enable
-# These come from strip registers or ties over long top-level routes. The top keeps its own
-# skew on them covered, hence the zero minimum.
-set control_inputs [get_ports {rst_n tile_id[*] scan_en}]
-set_input_delay {*}$reference -max 400 $control_inputs
-set_input_delay {*}$reference -min 0 $control_inputs
+# Reset
+# rst_n comes from the strip's one reset distribution register, which also resets the strip's own
+# units, and reaches all eight tiles over the longest routes of the top. With the register near
+# the middle of the strip's north edge, the farthest pins (u_tile_r1c0 and u_tile_r1c3) lie about
+# 270 um of route away, and 340 um if the placer leaves it a quarter of the way in. Buffered M4
+# and M5 cost about 0.6 ps per um at SS, so the top needs 65 ps of clock to output and first
+# buffer, up to 205 ps of route and 40 ps of skew between strip and tiles, 310 ps in all. We give
+# it 450 ps, which covers detours of the routed net and the strip's own reset load, and leaves
+# the tile 889 - 30 - 450 = 409 ps through its reset tree and the reset multiplexers.
+set_input_delay {*}$reference -max 450 [get_ports rst_n]
+set_input_delay {*}$reference -min 0 [get_ports rst_n]
+
+# Tile number
+# The top ties tile_id to constants, so no transition ever arrives and the port needs no budget.
+# The delay is 0, which still holds its static path through the position logic to one period.
+set_input_delay {*}$reference -max 0 [get_ports {tile_id[*]}]
+set_input_delay {*}$reference -min 0 [get_ports {tile_id[*]}]
+
+# Scan enable
+# It comes from a strip register over a long top-level route. The top keeps its own skew on it
+# covered, hence the zero minimum.
+set_input_delay {*}$reference -max 400 [get_ports scan_en]
+set_input_delay {*}$reference -min 0 [get_ports scan_en]
 
 # Scan data
 # The top's scan pins take 20% of the period and the route from them to a tile about as much.

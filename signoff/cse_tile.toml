@@ -94,7 +94,21 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Reset, tile number, scan enable and the clock pin
+# The tile number is tied to constants at the top, so no transition arrives on it
+[[timing.port]]
+name = "tile_id*"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Reset from the strip's distribution register over the top's longest routes
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan enable and the clock pin
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.400]

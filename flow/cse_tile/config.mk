@@ -36,38 +36,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# Floorplan
-# Full-scan synthesis gives 4,634 um2 of cells (4,391 um2 before the scan swap), so 58%
-# utilization needs 7,989 um2 of core. The outline keeps the width 28 um over the height, which
-# makes two rows of four tiles with 10 um channels above the 55 um strip about twice as wide as
-# tall. With the width on 0.432 um (sites and M5 tracks) and the height on whole rows, the die is
-# 106.704 x 78.57 um and its core, 1.08 um inside and clear of the edge pins, 104.544 x 76.41 um.
-export DIE_AREA = 0 0 106.704 78.57
-export CORE_AREA = 1.08 1.08 105.624 77.49
-export PRE_FLOORPLAN_TCL = $(CSE_COMMON_FLOW)/dont_use.tcl
-export FOOTPRINT_TCL = $(CSE_TILE_FLOW)/pins.tcl
-export PDN_TCL = $(CSE_TILE_FLOW)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(CSE_COMMON_FLOW)/scan_swap.tcl
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
-
-# Placement
-# The hook after global placement stitches the scan chains, builds the scan enable tree and then
-# buffers the ports, so the flow's own port buffering is off.
-export PLACE_DENSITY_LB_ADDON = 0.15
-export DONT_BUFFER_PORTS = 1
-export SCAN_CHAINS = 4
-export POST_GLOBAL_PLACE_TCL = $(CSE_COMMON_FLOW)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(CSE_COMMON_FLOW)/global_connect.tcl
-
-# Clock tree and repair
-# Timing repair waits for the hook after the tree, which reads the SDC again so that the port
-# budgets count from the built tree's mean arrival.
-export PRE_CTS_TCL = $(CSE_TILE_FLOW)/pre_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(CSE_TILE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
-
-# Abstract
-export ABSTRACT_SOURCE = 3_place
+# Later stages
+# Each stage's settings sit in a file of their own, so that a change there reruns that stage and
+# the ones after it, but not synthesis.
+include $(CSE_TILE_FLOW)/floorplan.mk
+include $(CSE_TILE_FLOW)/place.mk
+include $(CSE_TILE_FLOW)/cts.mk
+include $(CSE_TILE_FLOW)/route.mk

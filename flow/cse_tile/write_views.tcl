@@ -4,12 +4,22 @@
 set corner $::env(VIEW_CORNER)
 set libraries [dict get {ss SLOW_LIB_FILES tt TC_NLDM_LIB_FILES ff FAST_LIB_FILES} $corner]
 foreach library $::env($libraries) { read_liberty $library }
-read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+set source $::env(VIEW_SOURCE)
+read_db $::env(RESULTS_DIR)/$source.odb
 
+# Parasitics
+# The final database has a routed tree and its extracted parasitics. The placed one has neither,
+# so its clock stays ideal and its wires are estimated.
 set ::cse_tile_views 1
-read_sdc $::env(CSE_TILE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$source eq "6_final"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(CSE_TILE_SDC)
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    read_sdc $::env(CSE_TILE_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # Source latency is part of the model, and the tile's clock pin has none of its own
 set_clock_latency -source 0 [all_clocks]
