@@ -22,12 +22,13 @@ FLOORPLAN_PENDING = $(if $(wildcard signoff/pending),--pending signoff/pending)
 FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
 
 .PHONY: ci signoff lock floorplan-tile floorplan-top floorplan-bad-case ci-reset-sim ci-reset-sim-bad-case \
+        ci-latency ci-latency-bad-case ci-vt-mix-bad-case ci-scan-shift-tile ci-vt-mix-tile \
         ci-tile-function ci-top-function ci-tile-flow ci-tile-early ci-top-early ci-floorplan-tile ci-floorplan-bad-case
 
 # Checks of every landing
 # Each step leaves a status file, so that one failure doesn't hide the others and the count at the end is complete.
 CI_STEPS := tile-function top-function tile-flow tile-early top-early floorplan-tile floorplan-bad-case \
-            reset-sim reset-sim-bad-case
+            reset-sim reset-sim-bad-case latency latency-bad-case scan-shift-tile vt-mix-tile vt-mix-bad-case
 
 ci: | $(BUILD)
 	rm -rf $(CI_OUT)
@@ -77,6 +78,22 @@ ci-reset-sim:
 ci-reset-sim-bad-case:
 	$(call ci_step,reset-sim-bad-case,$(MAKE) --no-print-directory reset-sim-bad-case)
 
+ci-latency:
+	$(call ci_step,latency,$(MAKE) --no-print-directory latency)
+
+ci-latency-bad-case:
+	$(call ci_step,latency-bad-case,$(MAKE) --no-print-directory latency-bad-case)
+
+ci-vt-mix-bad-case:
+	$(call ci_step,vt-mix-bad-case,$(MAKE) --no-print-directory vt-mix-bad-case)
+
+# The tile's chains are stitched after global placement, which is where CI stops
+ci-scan-shift-tile: ci-tile-flow
+	$(call ci_step,scan-shift-tile,$(MAKE) --no-print-directory scan-shift-tile)
+
+ci-vt-mix-tile: ci-tile-flow
+	$(call ci_step,vt-mix-tile,$(MAKE) --no-print-directory vt-mix-tile)
+
 # Floorplan and scan targets
 floorplan-tile: | $(BUILD)
 	mkdir -p $(FLOORPLAN_OUT)
@@ -108,6 +125,9 @@ signoff: | $(BUILD)
 	$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory floorplan-tile || status=1; \
 	$(MAKE) --no-print-directory floorplan-top || status=1; \
+	for check in reset-sim latency scan-shift-tile scan-shift-top vt-mix-tile vt-mix-top; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 lock:

@@ -1,0 +1,77 @@
+# Scan shift, latency and threshold voltage mix
+
+CHECKS_OUT := $(BUILD)/checks
+CHECKS_TILE_BASE := $(BUILD)/cse_tile/results/asap7/cse_tile/base
+CHECKS_TOP_BASE := $(BUILD)/cse/results/asap7/cse/base
+CHECKS_TILE_CHAINS := $(BUILD)/cse_tile/reports/asap7/cse_tile/base/scan_chains.txt
+CHECKS_TOP_CHAINS := $(BUILD)/cse/reports/asap7/cse/base/scan_chains.txt
+CHECKS_MACROS := --macro cse_tile --macro fakeram_256x64 --macro fakeram7_64x256
+
+# The newest placed database of a level: 3_place.odb after a whole build, 3_3_place_gp.odb in CI
+newest_placed = $(firstword $(shell ls -t $(wildcard $(1)/3_place.odb $(1)/3_3_place_gp.odb) 2> /dev/null))
+CHECKS_TILE_ODB ?= $(call newest_placed,$(CHECKS_TILE_BASE))
+CHECKS_TOP_ODB ?= $(call newest_placed,$(CHECKS_TOP_BASE))
+
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift_sim.py
+LATENCY = $(PYTHON) scripts/latency.py
+VT_MIX = $(PYTHON) scripts/vt_mix.py
+WRITE_DEF = openroad -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-bad-case latency latency-bad-case \
+        vt-mix-tile vt-mix-top vt-mix-bad-case
+
+# Scan shift through every chain of the placed netlists
+scan-shift-tile: | $(BUILD)
+	$(SCAN_SHIFT) --level tile --odb "$(CHECKS_TILE_ODB)" --chains $(CHECKS_TILE_CHAINS) --out $(CHECKS_OUT)/scan_shift/tile
+
+scan-shift-top: | $(BUILD)
+	$(SCAN_SHIFT) --level top --odb "$(CHECKS_TOP_ODB)" --chains $(CHECKS_TOP_CHAINS) --out $(CHECKS_OUT)/scan_shift/top
+
+# One copy of the top's netlist has a chain link tied low, the other has the links of two chains swapped
+scan-shift-bad-case: | $(BUILD)
+	@mkdir -p $(CHECKS_OUT)
+	@for fault in cut swap; do \
+	  log=$(CHECKS_OUT)/scan_shift_$$fault.log; \
+	  if $(SCAN_SHIFT) --level top --odb "$(CHECKS_TOP_ODB)" --chains $(CHECKS_TOP_CHAINS) \
+	      --out $(CHECKS_OUT)/scan_shift/top-$$fault --fault $$fault > $$log 2>&1; then \
+	    cat $$log; echo "FAIL  the scan shift simulation passed its bad case $$fault"; exit 1; \
+	  fi; \
+	  cat $$log; \
+	  grep -q "^SCAN SHIFT FAIL top: .*fault: " $$log || exit 1; \
+	  echo "PASS  the scan shift simulation failed its bad case $$fault"; \
+	done
+
+# Particle latency on the RTL
+latency: | $(BUILD)
+	$(LATENCY) --out $(CHECKS_OUT)/latency
+
+latency-bad-case: | $(BUILD)
+	@mkdir -p $(CHECKS_OUT)
+	@if $(LATENCY) --out $(CHECKS_OUT)/latency-bad-case --limit 6 > $(CHECKS_OUT)/latency_bad_case.log 2>&1; then \
+	  cat $(CHECKS_OUT)/latency_bad_case.log; echo "FAIL  the latency check passed a limit of 6 cycles"; exit 1; \
+	fi
+	@cat $(CHECKS_OUT)/latency_bad_case.log
+	@grep -q "^LATENCY FAIL row 0 [0-9]* cycles, row 1 [0-9]* cycles .* limit 6," $(CHECKS_OUT)/latency_bad_case.log
+	@echo "PASS  the latency check failed its bad case"
+
+# Threshold voltage mix of the placed databases
+vt-mix-tile: | $(BUILD)
+	@test -n "$(CHECKS_TILE_ODB)" || { echo "VT MIX FAIL no placed database in $(CHECKS_TILE_BASE)"; exit 1; }
+	mkdir -p $(CHECKS_OUT)/vt_mix
+	ODB_FILE=$(CHECKS_TILE_ODB) DEF_FILE=$(CHECKS_OUT)/vt_mix/cse_tile.def $(WRITE_DEF) > $(CHECKS_OUT)/vt_mix/cse_tile.def.log
+	$(VT_MIX) --level tile $(CHECKS_OUT)/vt_mix/cse_tile.def
+
+vt-mix-top: | $(BUILD)
+	@test -n "$(CHECKS_TOP_ODB)" || { echo "VT MIX FAIL no placed database in $(CHECKS_TOP_BASE)"; exit 1; }
+	mkdir -p $(CHECKS_OUT)/vt_mix
+	ODB_FILE=$(CHECKS_TOP_ODB) DEF_FILE=$(CHECKS_OUT)/vt_mix/cse.def $(WRITE_DEF) > $(CHECKS_OUT)/vt_mix/cse.def.log
+	$(VT_MIX) --level top $(CHECKS_MACROS) $(CHECKS_OUT)/vt_mix/cse.def
+
+vt-mix-bad-case: | $(BUILD)
+	@mkdir -p $(CHECKS_OUT)
+	@if $(VT_MIX) --level bad-case --macro fakeram_256x64 tests/cases/vt_mix_slvt.def > $(CHECKS_OUT)/vt_mix_bad_case.log 2>&1; then \
+	  cat $(CHECKS_OUT)/vt_mix_bad_case.log; echo "FAIL  the Vt mix check passed its bad case"; exit 1; \
+	fi
+	@cat $(CHECKS_OUT)/vt_mix_bad_case.log
+	@grep -q "^VT MIX FAIL bad-case: SLVT 3 of 8 cells (37.5%" $(CHECKS_OUT)/vt_mix_bad_case.log
+	@echo "PASS  the Vt mix check failed its bad case"
