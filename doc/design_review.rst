@@ -8,12 +8,11 @@ way. Every fix below is part of ``doc/specification.rst``. Bench runs are named
 by their plusargs.
 
 All ten bench runs pass on the RTL in sign-off's bench check, and the workload
-gives ``bench_pairs_per_cycle`` = 64. The bench covers 100% of the lines and
-branches of the RTL at both levels. The tile's mutant run catches 30 of 30
-mutants over all modules and 20 of 20 in control logic, and no mutant of the
-top has been judged yet. The four-state reset simulation
-(``scripts/reset_sim.sh``) passes. Rows that need a layout have not been run
-yet.
+gives ``bench_pairs_per_cycle`` = 64. The bench covers 99.7% of the lines and
+99.6% of the branches of the top and all of the tile's. Mutants: the top's run
+catches 29 of 30 over all modules and 20 of 20 in control logic, the tile's 30
+of 30 and 20 of 20. The four-state reset simulation (``scripts/reset_sim.sh``)
+passes. Rows that need a routed layout have not been run yet.
 
 Row T1 comes from a throughput measurement on the RTL, not from a review. Its
 fix changed the architecture, so it got its own review in the same way: a
@@ -87,7 +86,8 @@ findings.
      - First cut sized from area (92 x 64 um, outline 410 x 205 um), fixed
        after the first full-scan synthesis.
      - first full-scan synthesis of ``cse_tile``, recorded in ``runs/``
-     - open, no full-scan synthesis recorded yet
+     - done: 4,649 um^2 of cells, tile 106.704 x 78.57 um at 58%
+       (``runs/01-tile-synthesis.rst``)
    * - R7
      - A set of 257 particles whose last one is dropped gives two result
        sets, the second all zeros, while 256 survivors give one.
@@ -113,7 +113,9 @@ findings.
      - Collector and streamer between the result banks, one bank mirrored,
        and the same for the particle banks.
      - global route of the top, congestion map in ``runs/``
-     - not run yet, needs the layout
+     - a trial global route of the placed top (clock routed as a signal)
+       ended without overflow, with bins near 100% only in the collector and
+       streamer (``runs/05-top-placement.rst``); the routed top is not done
    * - Case 1
      - With flags 16D + 5 apart, the west tile's next load overwrites the east
        tile's last result one cycle before it leaves the shadows, so each row

@@ -5,8 +5,8 @@ Avulsion-CSE integration
 Avulsion-CSE is delivered as one hard macro, ``cse``, for the ASAP7 node ASIC.
 It takes particles on a 64-bit AXI4-Stream, spreads their charges onto a
 4 x 4 x 4 block of grid points (``POINT_DEPTH`` = 2) and returns the sums on
-a second 64-bit AXI4-Stream, at 1.125 GHz. The first-cut outline is about
-410 x 205 um, and the LEF gives the final one. Both streams and the clock sit
+a second 64-bit AXI4-Stream, at 1.125 GHz. The outline is 460.944 x
+231.12 um, and the LEF gives the final one. Both streams and the clock sit
 on the south edge, and the pin-order file and the LEF give the place of every
 pin. The ports and their behaviour are specified in ``doc/interface.rst``, and
 the design in ``doc/specification.rst``.

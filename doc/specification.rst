@@ -533,9 +533,23 @@ room for its keep-out. The outline then follows.
    * - Aspect
      - 2.0
 
-These sizes are estimates. The tile's size and pins are fixed after the first
-full-scan synthesis of ``cse_tile``, recorded in ``runs/``, and the outline
-follows them.
+The first full-scan synthesis of ``cse_tile`` (``runs/01-tile-synthesis.rst``)
+came out larger: 35,885 cells and 4,649 um^2 with its 3,328 scan flops. At
+58% the core needs 8,015 um^2, so the tile is 106.704 x 78.57 um (core
+104.544 x 76.41 um), kept about 28 um wider than tall. The outline follows.
+
+.. list-table:: Outline from the first full-scan synthesis
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Dimension
+     - Sum
+   * - Width, 460.944 um
+     - 4 tiles x 106.704 um + 3 channels of 9.936 um, plus the edge margins
+   * - Height, 231.12 um
+     - strip, 2 tiles x 78.57 um and 2 channels of 9.99 um, plus the margins
+   * - Aspect
+     - 2.0
 
 The strip runs west to east in data-flow order. The broadcast driver and the
 drain capture registers are placed under the south pins of ``u_tile_r0c0``.
