@@ -58,6 +58,36 @@ Area is the placed instance area with taps, as the flow reports it.
      - not routed
      - 4,617
      - ``04-tile-placement.rst``
+   * - p5
+     - cse_tile
+     - placement, views
+     - +5.6
+     - 0
+     - -2.0
+     - not routed
+     - not routed
+     - 4,614
+     - ``06-tile-close.rst``
+   * - p5 CTS
+     - cse_tile
+     - clock tree, repair
+     - +0.3
+     - 0
+     - +13.7
+     - not routed
+     - not routed
+     -
+     - ``06-tile-close.rst``
+   * - p5 GRT
+     - cse_tile
+     - global route
+     - +0.04
+     - 0
+     - +14.1
+     - 0
+     - not routed
+     -
+     - ``06-tile-close.rst``
    * - t1
      - cse
      - placement
