@@ -89,3 +89,13 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -max 400 $control_out
   set_output_delay {*}$outside -min 0 $control_out
 }
+
+# Scan enable in the flow's own reading
+if {$mode eq "flow"} {
+  # scan_en only changes at the 5 ns shift period. With it free at 889 ps, the
+  # flow would rebuild the scan enable tree for a setup target that no mode has,
+  # so its setup check gets four cycles here, which is still tighter than
+  # shift. Hold is left at the same edge. Sign-off never reads this branch.
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
+}

@@ -66,12 +66,15 @@ export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
-# Placement settings are kept apart, so that a change there reruns placement alone.
-include $(CSE_FLOW_DIR)/place.mk
-
 # Routing: signals on M2 to M7, M8 and M9 carry supply only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Settings of the later stages are kept apart, so that a change there reruns
+# that stage and the ones after it alone.
+include $(CSE_FLOW_DIR)/place.mk
+include $(CSE_FLOW_DIR)/cts.mk
+include $(CSE_FLOW_DIR)/route.mk
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(CSE_FLOW_DIR)/layer_rc.tcl

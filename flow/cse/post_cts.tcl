@@ -1,0 +1,123 @@
+# After the register tree: SRAM clocks, tile balance and timing repair
+
+set block [ord::get_db_block]
+
+# SRAM clock pins onto the register tree
+# Each SRAM takes the leaf net whose driver is nearest its clock pin.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} { continue }
+    set net [$iterm getNet]
+    if {![dict exists $leaves [$net getName]]} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          dict set leaves [$net getName] [[$driver getInst] getLocation]
+        }
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "cse_tile"} { continue }
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne "NULL"} {
+    utl::error FLW 970 "[$inst getName]/clk was not taken off the clock before the tree"
+  }
+  set box [$pin getBBox]
+  set best {}
+  dict for {name location} $leaves {
+    lassign $location x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $name]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 971 "No register tree leaf for [$inst getName]"
+  }
+  $pin connect [$block findNet [lindex $best 1]]
+  utl::info FLW 972 [format "%s/clk on %s, driver %.1f um away" [$inst getName] [lindex $best 1] \
+    [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(CSE_SDC)
+
+# The scan ports switch only at the 5 ns shift period, like scan_en. At the
+# functional period their setup check would stop hold repair on the chain
+# inputs of the tiles, so the flow gives them the same four cycles as scan_en
+# in the SDC. Hold stays at the same edge, and sign-off reads the SDC alone.
+set_multicycle_path -setup 4 -from [get_ports scan_in*]
+set_multicycle_path -hold 3 -from [get_ports scan_in*]
+set_multicycle_path -setup 4 -to [get_ports scan_out*]
+set_multicycle_path -hold 3 -to [get_ports scan_out*]
+estimate_parasitics -placement
+
+# Tile balance
+# A tile's registers see its clk pin plus the latency inside the tile, which
+# its Liberty view gives as max_clock_tree_path. The tile pins are moved as a
+# group against the strip's registers with a chain of buffers: on the trunk
+# ahead of both branches when the tiles come early, ahead of the register tap
+# when the strip comes early. The two paths don't scale alike from SS to FF,
+# so the chain evens out the mean of the two corners' offsets, which leaves
+# them equal and opposite. The first buffer measures the step, the rest of the
+# chain follows at once, and single buffers trim the remainder.
+source $::env(CSE_FLOW_DIR)/clock_measure.tcl
+set step_cell BUFx6f_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set center_location [lmap value [[$block findInst trunk_center] getLocation] {expr {double($value) / $dbu}}]
+set step 0.0
+set added 0
+set previous {}
+for {set round 0} {$round < 8} {incr round} {
+  set offsets {}
+  foreach {scene strip tiles} [clock_balance] {
+    lappend offsets [expr {$strip - $tiles}]
+    utl::info FLW 973 [format "Balance round %d, %s: strip registers %.1f ps, tile registers %.1f ps" \
+      $round $scene $strip $tiles]
+  }
+  set offset [mean $offsets]
+  if {$previous ne "" && $added > 0} {
+    set step [expr {abs($offset - $previous) / $added}]
+  }
+  if {abs($offset) < 8.0} { break }
+  set count 1
+  if {$step > 5.0} {
+    set count [expr {max(1, int(abs($offset) / $step))}]
+  }
+  if {$offset > 0} {
+    set loads [list trunk_west/A trunk_east/A]
+    set side tiles
+  } else {
+    set loads [list trunk_registers/A]
+    set side strip
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set name trunk_delay_${side}_${round}_$index
+    insert_buffer -buffer_cell $step_cell -load_pins [get_pins $loads] -location $center_location \
+      -buffer_name $name -net_name ${name}_clk
+  }
+  set added $count
+  set previous $offset
+  estimate_parasitics -placement
+}
+
+# Timing repair
+# Tile-to-tile and feedthrough nets are dont_touch from synthesis on, so hold
+# buffers go inside the strip only.
+repair_timing_helper -setup
+repair_timing_helper -hold
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+clock_report
+report_worst_slack -max
+report_worst_slack -min
+report_tns
