@@ -91,9 +91,10 @@ set_input_delay {*}$reference -max 450 [get_ports rst_n]
 set_input_delay {*}$reference -min 0 [get_ports rst_n]
 
 # Tile number
-# The top ties tile_id to constants, so no transition ever arrives and the port needs no budget.
-# The delay is 0, which still holds its static path through the position logic to one period.
-set_input_delay {*}$reference -max 0 [get_ports {tile_id[*]}]
+# The top ties tile_id to constants, so no transition ever arrives and the port needs no real
+# budget. Sign-off wants a maximum above zero, so we give it 100 ps, which still holds the static
+# path through the position logic to the period.
+set_input_delay {*}$reference -max 100 [get_ports {tile_id[*]}]
 set_input_delay {*}$reference -min 0 [get_ports {tile_id[*]}]
 
 # Scan enable

@@ -756,7 +756,15 @@ arrival at the tile's port registers, at every corner and in both modes.
      - output delay
      - 220 ps
      - 20 ps
-   * - ``rst_n``, ``tile_id``, ``scan_en``
+   * - ``rst_n``
+     - input delay
+     - 450 ps
+     - 0 ps
+   * - ``tile_id``
+     - input delay
+     - 100 ps
+     - 0 ps
+   * - ``scan_en``
      - input delay
      - 400 ps
      - 0 ps
@@ -787,6 +795,17 @@ out, which leaves it 889 - 30 - 220 - 439 = 200 ps. The upper row's drain takes
 the same way down to the collector, with the budgets mirrored. The strip keeps
 its broadcast at least 30 ps behind its own clock, so the south inputs take the
 same -10 ps minimum as the neighbour inputs.
+
+``rst_n`` comes from the strip's one distribution register over the longest
+routes of the top. With that register near the middle of the strip's north
+edge the farthest tile pins are 270 to 340 um of route away, which at about
+0.6 ps per um of buffered M4 and M5 costs up to 205 ps. With 65 ps of clock to
+output and first buffer and 40 ps between strip and tiles that is 310 ps, and
+the budget of 450 ps leaves room for detours and the strip's own reset load.
+The tile meets the remaining 409 ps with a reset tree of one port buffer and a
+leaf buffer for each part of the tile. ``tile_id`` is tied to constants at the
+top, so no transition arrives on it, and its small budget only keeps its
+static path through the point-position logic timed.
 
 Cells, Vt and layers
 ====================

@@ -97,7 +97,7 @@ load_ff = 5
 # The tile number is tied to constants at the top, so no transition arrives on it
 [[timing.port]]
 name = "tile_id*"
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.100]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
