@@ -88,6 +88,16 @@ Area is the placed instance area with taps, as the flow reports it.
      - not routed
      -
      - ``06-tile-close.rst``
+   * - p5 final
+     - cse_tile
+     - detailed route, GDS, views
+     - +8.9
+     - 0
+     - +3.1
+     - 0
+     - 0 (router)
+     - 4,883
+     - ``06-tile-close.rst``
    * - t1
      - cse
      - placement
@@ -108,6 +118,36 @@ Area is the placed instance area with taps, as the flow reports it.
      - not routed
      - 2,928 (strip logic)
      - ``05-top-placement.rst``
+   * - t4
+     - cse
+     - placement on p5 placed views
+     - +10.8
+     - 0
+     - -14.1
+     - not routed
+     - not routed
+     -
+     - ``07-top-clock.rst``
+   * - c1
+     - cse
+     - clock tree, global route (stopped)
+     - -9.3
+     - -16.6
+     - +2.9
+     - 0
+     - not routed
+     -
+     - ``07-top-clock.rst``
+   * - c3
+     - cse
+     - clock tree, global route with repair
+     - -35.9
+     - -816.6
+     - +3.9
+     - 0
+     - routing
+     -
+     - ``07-top-clock.rst``
 
 Other records: ``01-tile-synthesis.rst`` (cell count and outline),
 ``02-throughput-mixed-sets.rst`` (bank segments),
