@@ -65,5 +65,23 @@ script now uses the same M5 estimate before routing.
 The tightest rst_n path is now into the clock-gate enables, +1.9 ps after the
 clock tree, because the gates' own clock arrives about 110 ps early.
 
-Detailed routing, the final database, GDS and the views from the routed tile
-are the next stage; they had not finished when this record was written.
+Detailed routing
+----------------
+
+Detailed routing on M1 to M6 took 42 minutes at 8 threads and ended with no
+violation in the router's own report (5_route_drc.rpt). The final database,
+GDS, SPEF and the views from it were written. The flow's final report, with
+the flow's own extraction:
+
+.. code-block:: text
+
+   6_final setup at slow: worst 8.9 ps, total 0.0 ps
+   core 7988.2 um2, cells 4883.1 um2, utilization 61.1%
+   cells 36802 (scan flops 3328, buffers and inverters 6128, clock buffers 268), SLVT 186 (0.5%)
+   clock latency free registers (2808): 196.7 to 216.3 ps, mean 206.7 ps
+   clock latency gated registers (520): 217.1 to 224.6 ps, mean 220.5 ps
+   clock skew over all registers: 27.9 ps
+   6_final hold at fast: worst 3.1 ps, total 0.0 ps
+
+These are the flow's figures, not sign-off's: the tile's sign-off run on the
+routed database is the next check.
