@@ -148,6 +148,16 @@ Area is the placed instance area with taps, as the flow reports it.
      - routing
      -
      - ``07-top-clock.rst``
+   * - c4
+     - cse
+     - clock tree, global route, on p5 final views
+     - -0.30
+     - -0.34
+     - +20.0
+     - 0
+     - routing
+     -
+     - ``08-top-on-routed-tile.rst``
 
 Other records: ``01-tile-synthesis.rst`` (cell count and outline),
 ``02-throughput-mixed-sets.rst`` (bank segments),
