@@ -113,9 +113,10 @@ findings.
      - Collector and streamer between the result banks, one bank mirrored,
        and the same for the particle banks.
      - global route of the top, congestion map in ``runs/``
-     - a trial global route of the placed top (clock routed as a signal)
-       ended without overflow, with bins near 100% only in the collector and
-       streamer (``runs/05-top-placement.rst``); the routed top is not done
+     - the top's global route after its clock tree ends without overflow,
+       with bins near 100% only in the collector and streamer
+       (``runs/07-top-clock.rst``, ``runs/08-top-on-routed-tile.rst``); the
+       detailed route is not done
    * - Case 1
      - With flags 16D + 5 apart, the west tile's next load overwrites the east
        tile's last result one cycle before it leaves the shadows, so each row
@@ -132,7 +133,8 @@ findings.
      - Maximum and minimum budgets on every neighbour port, so hold cells sit
        inside the tiles.
      - the tile's hold at FF on its port budgets, the top's flat timing
-     - not run yet, needs the layout
+     - the routed tile meets hold at FF by the flow's report (+3.1 ps);
+       sign-off and the top's flat timing are not run yet
    * - Case 3
      - The top's IR analysis sees the tiles without their power, so the drop
        over the tile area reads as almost nothing.
@@ -147,7 +149,9 @@ findings.
      - medium
      - Port delays count from the mean clock arrival at the port registers.
      - sign-off port budgets, both levels
-     - not run yet, needs the layout
+     - the early sign-off runs pass the budgets at both levels in CI; the
+       top's tree reaches its registers at 464.5 ps at most (run c4); the
+       whole timing run is not made yet
    * - Case 5
      - A bank under replay that takes no word until its replay ends stalls a
        long in-reach stream at every bank switch, and the workload falls below
