@@ -40,13 +40,13 @@ proc place_buffer {block master name x y input output} {
 for {set row 0} {$row < $rows} {incr row} {
     if {![llength [dict filter $bins key "$row *"]]} { continue }
     set y [expr {($row * 2 + 1) * [$die dy] / (2 * $rows)}]
-    set row_net [odb::dbNet_create $block scan_enable_row_$row]
+    set row_net [odb::dbNet_create $block scan_enable_row_${row}_net]
     place_buffer $block $row_master scan_enable_row_$row [expr {[$die dx] / 2}] $y \
         $scan_enable $row_net
     for {set column 0} {$column < $columns} {incr column} {
         if {![dict exists $bins "$row $column"]} { continue }
         set name scan_enable_${row}_$column
-        set leaf_net [odb::dbNet_create $block $name]
+        set leaf_net [odb::dbNet_create $block ${name}_net]
         place_buffer $block $leaf_master $name [expr {($column * 2 + 1) * [$die dx] / (2 * $columns)}] $y \
             $row_net $leaf_net
         foreach inst [dict get $bins "$row $column"] {

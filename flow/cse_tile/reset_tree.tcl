@@ -71,7 +71,7 @@ dict for {bin members} $bins {
     $leaf setLocation [expr {$x / $count - [$leaf_master getWidth] / 2}] \
         [expr {$y / $count - [$leaf_master getHeight] / 2}]
     $leaf setPlacementStatus PLACED
-    set leaf_net [odb::dbNet_create $block $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
     [$leaf findITerm A] connect $root_net
     [$leaf findITerm Y] connect $leaf_net
     foreach member $members {
