@@ -161,4 +161,6 @@ Area is the placed instance area with taps, as the flow reports it.
 
 Other records: ``01-tile-synthesis.rst`` (cell count and outline),
 ``02-throughput-mixed-sets.rst`` (bank segments),
-``03-verilator-slice-write.rst`` (a simulator fault in the mutant run).
+``03-verilator-slice-write.rst`` (a simulator fault in the mutant run),
+``09-tile-signoff-timing-layout.rst`` (sign-off's timing, layout and logic
+groups on the routed tile).
