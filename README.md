@@ -11,8 +11,10 @@ in two rows above a south strip that holds the top's own logic and four SRAMs.
 
 **Status: not signed off.** The RTL passes its testbench at both levels with
 coverage and mutants, and CI checks both levels' constraints on every landing.
-The tile is routed to GDS (flow figures below); its whole sign-off run on
-that database has not been made. The top is placed on the routed tile's views
+The tile is routed to GDS, and sign-off's timing and layout checks pass on
+it (setup and hold at every corner in both modes), but 61 nets lacked
+parasitics and the netlist checks could not read its netlist because of a
+net-naming clash, fixed in the flow and not yet routed again (`runs/09-tile-signoff-timing-layout.rst`). The top is placed on the routed tile's views
 and has its clock tree and global route, within its clock limits and 0.3 ps
 short of setup; its detailed route, GDS and sign-off are not done. `signoff/pending` lists
 every open item with its cause, and `runs/README.rst` every run.
@@ -28,12 +30,12 @@ since). A fresh clone of 5a7eb38 ran `make ci` in 20 minutes: 14 passed,
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 64 pair evaluations a cycle | 64.000, mixed sets of 38 to 1000 particles, no input stall | `+test=workload` |
-| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +8.9 ps routed; top +10.8 ps placed, -0.30 ps (TNS -0.34 ps) at global route after the clock tree | p5, t4, c4 |
-| Hold at FF, 10 ps uncertainty | met | tile +3.1 ps routed; top +20.0 ps at global route | p5, c4 |
+| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +8.9 ps at SS by sign-off on the routed tile (61 nets without parasitics); top +10.8 ps placed, -0.30 ps (TNS -0.34 ps) at global route after the clock tree | p5, t4, c4 |
+| Hold at FF, 10 ps uncertainty | met | tile +4.3 ps at FF by sign-off; top +20.0 ps at global route | p5, c4 |
 | Tile utilization | 58% | 57.8% placed, 61.1% after clock tree and route | p5 |
 | Channels between tiles | at most 10 um | 9.936 um between columns, 9.990 um between rows | t3, `make floorplan-top` |
 | Clock insertion | at most 595 ps from the block pin | 464.5 ps at SS (strip registers, and tile pins plus the tiles' view latency) | c4 |
-| Clock skew | 80 ps in a tile, 100 ps across the block | tile 27.9 ps; block 69.0 ps at SS, neighbouring tiles within 19.1 ps | p5, c4 |
+| Clock skew | 80 ps in a tile, 100 ps across the block | tile 24.6 ps by sign-off; block 69.0 ps at SS, neighbouring tiles within 19.1 ps | p5, c4 |
 | Layers | tiles M1-M6, top M1-M7, M8-M9 power | tile routed on M1-M6; top not routed yet | p5 |
 | Static IR drop | 3% per rail (0.5% tile, 2.5% top) | not run | |
 | Vt mix | SLVT at most 25% of cells | tile 0.5% routed; top 18.8% placed | p5, t3, `make vt-mix-*` |
