@@ -98,4 +98,12 @@ if {$mode eq "flow"} {
   # shift. Hold is left at the same edge. Sign-off never reads this branch.
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+  # The scan ports switch only at the shift period too. Their setup check at
+  # 889 ps would block hold repair on the tiles' chain inputs, so they get the
+  # same four cycles. Both sign-off modes time them with no exception.
+  set_multicycle_path -setup 4 -from [get_ports scan_in*]
+  set_multicycle_path -hold 3 -from [get_ports scan_in*]
+  set_multicycle_path -setup 4 -to [get_ports scan_out*]
+  set_multicycle_path -hold 3 -to [get_ports scan_out*]
 }

@@ -47,15 +47,6 @@ foreach inst [$block getInsts] {
 # Constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(CSE_SDC)
-
-# The scan ports switch only at the 5 ns shift period, like scan_en. At the
-# functional period their setup check would stop hold repair on the chain
-# inputs of the tiles, so the flow gives them the same four cycles as scan_en
-# in the SDC. Hold stays at the same edge, and sign-off reads the SDC alone.
-set_multicycle_path -setup 4 -from [get_ports scan_in*]
-set_multicycle_path -hold 3 -from [get_ports scan_in*]
-set_multicycle_path -setup 4 -to [get_ports scan_out*]
-set_multicycle_path -hold 3 -to [get_ports scan_out*]
 estimate_parasitics -placement
 
 # Tile balance
