@@ -44,9 +44,17 @@ set reference [at_mean_arrival clk]
 set neighbour_inputs [get_ports {bcast_west_* drain_east_*}]
 set neighbour_outputs [get_ports {bcast_east_* drain_west_*}]
 set_input_delay {*}$reference -max 470 $neighbour_inputs
-set_input_delay {*}$reference -min -10 $neighbour_inputs
 set_output_delay {*}$reference -max 470 $neighbour_outputs
-set_output_delay {*}$reference -min -20 $neighbour_outputs
+
+# Hold margin of the neighbour ports in the flow
+# Sign-off read these hold paths 10 ps below the flow's repair target, and the flat path through
+# two tiles is timed once more at the top. When the flow reads this file (no mode, no views) the
+# minimum budgets of every port that meets a neighbour or the strip move 10 ps later, so that
+# repair leaves that margin on these paths alone instead of on every scan hop.
+set flow_reading [expr {![info exists ::cse_tile_mode] && ![info exists ::cse_tile_views]}]
+set hold_margin [expr {$flow_reading ? 10 : 0}]
+set_input_delay {*}$reference -min [expr {-10 - $hold_margin}] $neighbour_inputs
+set_output_delay {*}$reference -min [expr {-20 - $hold_margin}] $neighbour_outputs
 
 # Row-head broadcast and its feedthrough
 # One strip register drives the lower head's bcast_south and the lower west tile's
@@ -60,9 +68,9 @@ set_output_delay {*}$reference -min -20 $neighbour_outputs
 # the -10 ps minimum of the neighbour inputs. The feedthrough passes the margins on, so its
 # output minimum only asks for a delay that is not negative.
 set_input_delay {*}$reference -max 470 [get_ports bcast_south_*]
-set_input_delay {*}$reference -min -10 [get_ports bcast_south_*]
+set_input_delay {*}$reference -min [expr {-10 - $hold_margin}] [get_ports bcast_south_*]
 set_input_delay {*}$reference -max 220 [get_ports ft_bcast_south_*]
-set_input_delay {*}$reference -min -10 [get_ports ft_bcast_south_*]
+set_input_delay {*}$reference -min [expr {-10 - $hold_margin}] [get_ports ft_bcast_south_*]
 set_output_delay {*}$reference -max 439 [get_ports ft_bcast_north_*]
 set_output_delay {*}$reference -min 20 [get_ports ft_bcast_north_*]
 
@@ -72,9 +80,9 @@ set_output_delay {*}$reference -min 20 [get_ports ft_bcast_north_*]
 # the collector gets 180 ps to its capture registers plus 40 ps of skew. This mirrors the
 # broadcast: 439 ps in, 220 ps out and 200 ps through the tile.
 set_output_delay {*}$reference -max 470 [get_ports drain_south_*]
-set_output_delay {*}$reference -min -20 [get_ports drain_south_*]
+set_output_delay {*}$reference -min [expr {-20 - $hold_margin}] [get_ports drain_south_*]
 set_input_delay {*}$reference -max 439 [get_ports ft_drain_north_*]
-set_input_delay {*}$reference -min -10 [get_ports ft_drain_north_*]
+set_input_delay {*}$reference -min [expr {-10 - $hold_margin}] [get_ports ft_drain_north_*]
 set_output_delay {*}$reference -max 220 [get_ports ft_drain_south_*]
 set_output_delay {*}$reference -min 20 [get_ports ft_drain_south_*]
 

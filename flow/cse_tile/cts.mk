@@ -8,7 +8,5 @@ export PRE_CTS_TCL = $(CSE_TILE_FLOW)/pre_cts.tcl
 # budgets count from the built tree's mean arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CSE_TILE_FLOW)/post_cts.tcl
-# Sign-off's 5% derate read the neighbour-port hold paths about 10 ps below the flow's repair
-# target, and flat timing reads hold inside a block a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
