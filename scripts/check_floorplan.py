@@ -68,7 +68,7 @@ def read_lefs(paths):
             if not size or not kind:
                 raise Unreadable(f"{path}: MACRO {match[1]} has no SIZE or CLASS")
             pins = {}
-            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1(?=\s)", body, re.M | re.S):
                 direction = re.search(r"\bDIRECTION\s+(\w+)", pin[2])
                 use = re.search(r"\bUSE\s+(\w+)", pin[2])
                 rects = [tuple(map(float, rect)) for rect in re.findall(r"\bRECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin[2])]
