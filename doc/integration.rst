@@ -29,9 +29,9 @@ Deliverables
    * - netlist, SPEF and SDC
      - the routed block's gate-level netlist, its parasitics and its
        constraints by mode
-   * - pin-order file
-     - the order of the ``s_axis`` and ``m_axis`` pins on the south edge,
-       matching the neighbours' pin order, written at RTL freeze
+   * - pin-order file (``doc/cse_pin_order.csv``)
+     - the order and place of the ``s_axis`` and ``m_axis`` pins on the south
+       edge, matching the neighbours' pin order, written at RTL freeze
    * - ``model/cse_model.py``
      - the bit-exact reference model, Python 3 with the standard library only
 

@@ -55,7 +55,7 @@ define cse_top_stage
 	fi
 endef
 
-.PHONY: cse-tile-views cse-synth cse-floorplan cse-place cse-cts cse-groute cse-route cse-final \
+.PHONY: cse-tile-views cse-synth cse-floorplan cse-place cse-cts cse-groute cse-route cse-final cse-views \
         cse-report-place cse-report-clock cse-place-image cse-cts-image cse-route-image cse-clean
 
 # Tile views
@@ -97,6 +97,15 @@ CSE_TOP_GDS_SETTING = $(if $(wildcard $(CSE_TOP_TILE_GDS)),ADDITIONAL_GDS=$(absp
 cse-final: cse-route
 	@$(if $(wildcard $(CSE_TOP_TILE_GDS)),true,echo "cse final: no $(CSE_TOP_TILE_GDS), the tile cells stay empty in the GDS")
 	$(call cse_top_stage,final,$(CSE_TOP_FINAL_INPUTS) $(wildcard $(CSE_TOP_TILE_GDS)),$(CSE_TOP_BUILD)/stamps/route.sha256,$(CSE_TOP_GDS_SETTING) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
+
+# Abstract and timing views of the block, each corner in a session of its own
+CSE_TOP_VIEWS_OUT = $(abspath $(CSE_TOP_BUILD))/views
+
+cse-views: cse-final
+	@set -euo pipefail; for corner in ss tt ff; do \
+	  $(call cse_top_orfs,VIEW_CORNER=$$corner CSE_MODE=func CSE_VIEWS=$(CSE_TOP_VIEWS_OUT)) \
+	    run RUN_SCRIPT=$(abspath flow/cse/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner; \
+	done
 
 # Clock insertion and skew after the tree, at SS and FF
 cse-report-clock: cse-cts
