@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CI_OUT := $(BUILD)/ci
-FUNCTION_CHECKS := lock,design,bench,goals,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,goals,mutants
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
@@ -22,13 +22,14 @@ FLOORPLAN_PENDING = $(if $(wildcard signoff/pending),--pending signoff/pending)
 FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
 
 .PHONY: ci signoff lock floorplan-tile floorplan-top floorplan-bad-case ci-reset-sim ci-reset-sim-bad-case \
-        ci-latency ci-latency-bad-case ci-vt-mix-bad-case ci-scan-shift-tile ci-vt-mix-tile \
+        ci-latency ci-latency-bad-case ci-vt-mix-bad-case ci-neighbour-routes-bad-case ci-pin-order-bad-case ci-scan-shift-tile ci-vt-mix-tile \
         ci-tile-function ci-top-function ci-tile-flow ci-tile-early ci-top-early ci-floorplan-tile ci-floorplan-bad-case
 
 # Checks of every landing
 # Each step leaves a status file, so that one failure doesn't hide the others and the count at the end is complete.
 CI_STEPS := tile-function top-function tile-flow tile-early top-early floorplan-tile floorplan-bad-case \
-            reset-sim reset-sim-bad-case latency latency-bad-case scan-shift-tile vt-mix-tile vt-mix-bad-case
+            reset-sim reset-sim-bad-case latency latency-bad-case scan-shift-tile vt-mix-tile vt-mix-bad-case \
+            neighbour-routes-bad-case pin-order-bad-case
 
 ci: | $(BUILD)
 	rm -rf $(CI_OUT)
@@ -87,6 +88,12 @@ ci-latency-bad-case:
 ci-vt-mix-bad-case:
 	$(call ci_step,vt-mix-bad-case,$(MAKE) --no-print-directory vt-mix-bad-case)
 
+ci-neighbour-routes-bad-case:
+	$(call ci_step,neighbour-routes-bad-case,$(MAKE) --no-print-directory neighbour-routes-bad-case)
+
+ci-pin-order-bad-case:
+	$(call ci_step,pin-order-bad-case,$(MAKE) --no-print-directory pin-order-bad-case)
+
 # The tile's chains are stitched after global placement, which is where CI stops
 ci-scan-shift-tile: ci-tile-flow
 	$(call ci_step,scan-shift-tile,$(MAKE) --no-print-directory scan-shift-tile)
@@ -120,12 +127,15 @@ signoff: | $(BUILD)
 	$(MAKE) --no-print-directory cse_tile-final
 	$(MAKE) --no-print-directory cse_tile-views
 	$(MAKE) --no-print-directory cse-final
+	$(MAKE) --no-print-directory cse-views
 	status=0; \
 	$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory floorplan-tile || status=1; \
 	$(MAKE) --no-print-directory floorplan-top || status=1; \
-	for check in reset-sim latency scan-shift-tile scan-shift-top vt-mix-tile vt-mix-top; do \
+	for check in reset-sim latency scan-shift-tile scan-shift-top vt-mix-tile vt-mix-top \
+	    flat-timing flat-timing-bad-case model-accuracy model-accuracy-bad-case \
+	    neighbour-routes neighbour-routes-bad-case pin-order-check pin-order-bad-case; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -50,6 +50,15 @@ since). A fresh clone of 5a7eb38 ran `make ci` in 20 minutes: 14 passed,
 `POINT_DEPTH` stays at 2 although the tile is larger than its cell estimate,
 because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.rst`).
 
+## RTL freeze
+
+The RTL is frozen at commit ca8af26, the last change to `rtl/`, and
+`doc/cse_pin_order.csv` gives the order and place of both streams' pins on
+the south edge (written by `make pin-order`, checked against a layout by
+`make pin-order-check`). From here on CI also runs signoff's coverage check.
+An RTL change now needs a reason from a report, a review finding or a failing
+test, and its record goes in `runs/`.
+
 ## Using the repository
 
 The project needs the `signoff` command (the sign-off checks), OpenROAD-flow-scripts
