@@ -47,7 +47,11 @@ if {$mode eq "func"} {
 }
 
 # Boundary drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with ::cse_views set and no driving cell, because
+# write_timing_model would add the driver's delay to every arc of the model.
+if {![info exists ::cse_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the port registers
