@@ -36,6 +36,7 @@ CSE_TOP_PLACE_INPUTS = flow/cse/place.mk flow/cse/head_registers.tcl flow/cse/po
 CSE_TOP_CTS_INPUTS = flow/cse/cts.mk flow/cse/clock_trunk.tcl flow/cse/post_cts.tcl flow/cse/clock_measure.tcl
 CSE_TOP_GROUTE_INPUTS = flow/cse/route.mk flow/cse/fastroute.tcl
 CSE_TOP_ROUTE_INPUTS = flow/cse/route.mk
+CSE_TOP_ECO_INPUTS = flow/cse/eco.tcl
 CSE_TOP_FINAL_INPUTS = flow/cse/layer_rc.tcl
 
 # A stage runs again only when the content of its inputs, or of the stage
@@ -55,7 +56,7 @@ define cse_top_stage
 	fi
 endef
 
-.PHONY: cse-tile-views cse-synth cse-floorplan cse-place cse-cts cse-groute cse-route cse-final cse-views \
+.PHONY: cse-tile-views cse-synth cse-floorplan cse-place cse-cts cse-groute cse-route cse-eco cse-final cse-views \
         cse-report-place cse-report-clock cse-place-image cse-cts-image cse-route-image cse-clean
 
 # Tile views
@@ -89,14 +90,20 @@ cse-groute: cse-cts
 cse-route: cse-groute
 	$(call cse_top_stage,route,$(CSE_TOP_ROUTE_INPUTS),$(CSE_TOP_BUILD)/stamps/groute.sha256,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb)
 
+# Slew repair on the routed database, against its extracted wires. ORFS's run target hides the
+# tool's exit status behind tee, so the script leaves a marker that the recipe checks.
+cse-eco: cse-route
+	$(call cse_top_stage,eco,$(CSE_TOP_ECO_INPUTS),$(CSE_TOP_BUILD)/stamps/route.sha256,run RUN_SCRIPT=$(abspath flow/cse/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.done)
+	@test -f $(CSE_TOP_RESULTS)/5_4_eco.done || { echo "cse eco: the round did not finish, see $(CSE_TOP_BUILD)/logs/asap7/cse/base/5_4_eco.log"; exit 1; }
+
 # The tile's GDS is merged once the tile has been routed. Until then the tile
 # cells stay empty in the top's GDS, and the log says so.
 CSE_TOP_TILE_GDS ?= $(BUILD)/cse_tile/results/asap7/cse_tile/base/6_final.gds
 CSE_TOP_GDS_SETTING = $(if $(wildcard $(CSE_TOP_TILE_GDS)),ADDITIONAL_GDS=$(abspath $(CSE_TOP_TILE_GDS)),GDS_ALLOW_EMPTY="fakeram.*|cse_tile")
 
-cse-final: cse-route
+cse-final: cse-eco
 	@$(if $(wildcard $(CSE_TOP_TILE_GDS)),true,echo "cse final: no $(CSE_TOP_TILE_GDS), the tile cells stay empty in the GDS")
-	$(call cse_top_stage,final,$(CSE_TOP_FINAL_INPUTS) $(wildcard $(CSE_TOP_TILE_GDS)),$(CSE_TOP_BUILD)/stamps/route.sha256,$(CSE_TOP_GDS_SETTING) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
+	$(call cse_top_stage,final,$(CSE_TOP_FINAL_INPUTS) $(wildcard $(CSE_TOP_TILE_GDS)),$(CSE_TOP_BUILD)/stamps/eco.sha256,$(CSE_TOP_GDS_SETTING) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds)
 
 # Abstract and timing views of the block, each corner in a session of its own
 CSE_TOP_VIEWS_OUT = $(abspath $(CSE_TOP_BUILD))/views

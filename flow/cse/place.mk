@@ -9,3 +9,8 @@ export SCAN_FIRST_CHAIN = 32
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(CSE_COMMON_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(CSE_FLOW_DIR)/post_resize.tcl
+
+# Repair aims 25% under the slew limit. With no margin, the strip's high-fanout nets (scan enable
+# leaves, the streamer's word registers) met the limit on estimated wires and came out up to 23%
+# over it once routed.
+export SLEW_MARGIN = 25
