@@ -158,6 +158,30 @@ Area is the placed instance area with taps, as the flow reports it.
      - routing
      -
      - ``08-top-on-routed-tile.rst``
+   * - p6
+     - cse_tile
+     - detailed route, GDS, views, sign-off (PASS)
+     - +15.6
+     - 0
+     - +12.1
+     - 0
+     - 0 (deck)
+     - 4,860
+     - ``10-tile-signoff.rst``
+   * - r1
+     - cse
+     - detailed route, GDS, sign-off (FAIL: slew, IR)
+     - +13.4
+     - 0
+     - +11.8 (flat)
+     - 0
+     - 0 (router)
+     -
+     - ``11-top-route-signoff.rst``
+
+Figures of p6 and r1 from sign-off where it ran: the tile's slack is
+sign-off's, the top's setup is the flow's final report and its hold the
+flat timing check.
 
 Other records: ``01-tile-synthesis.rst`` (cell count and outline),
 ``02-throughput-mixed-sets.rst`` (bank segments),
