@@ -7,43 +7,44 @@ the sums leave on a second 64-bit AXI4-Stream. It is one ASAP7 hard macro
 (`cse`) for 1.125 GHz, with eight copies of one hardened tile (`cse_tile`)
 in two rows above a south strip that holds the top's own logic and four SRAMs.
 
-![The top after its clock tree: eight tiles above the strip, the trunk up the outer channels](runs/cse_cts.png)
+![The routed top (r1), M6 and M7: eight tiles above the strip, the clock trunk up the outer channels](runs/cse_route.png)
 
-**Status: not signed off.** The RTL passes its testbench at both levels with
-coverage and mutants, and CI checks both levels' constraints on every landing.
-The tile is routed to GDS, and sign-off's timing and layout checks pass on
-it (setup and hold at every corner in both modes), but 61 nets lacked
-parasitics and the netlist checks could not read its netlist because of a
-net-naming clash, fixed in the flow and not yet routed again (`runs/09-tile-signoff-timing-layout.rst`). The top is placed on the routed tile's views
-and has its clock tree and global route, within its clock limits and 0.3 ps
-short of setup; its detailed route, GDS and sign-off are not done. `signoff/pending` lists
-every open item with its cause, and `runs/README.rst` every run.
+**Status: the tile is signed off, the top is not.** The tile (`cse_tile`,
+run p6) gives SIGNOFF PASS with its figures in `runs/signoff.csv`. The top
+(`cse`, run r1) is routed to GDS on the p6 tile's views, and its first whole
+sign-off run passed every check but two: 82 pins over the slew limit and
+2.72% / 3.30% of IR drop against the top's 2.5% share
+(`runs/11-top-route-signoff.rst`). A denser M8/M9 mesh, a slew margin and a
+scripted slew ECO are in the flow for the next top run (r2). Flat timing,
+neighbour routes, the pin order and the other own checks pass on r1; the
+tile view's accuracy does not. `signoff/pending` lists every open item with
+its cause, and `runs/README.rst` every run.
 
 ## Targets and measured results
 
-Tile figures come from run p5 (tile RTL ca8af26, flow aa1d732 and 5a7eb38),
-top figures from runs t4 and c4 (a248106), and function figures from signoff's
-bench, goals, coverage and mutant checks on 5a7eb38 (the RTL has not changed
-since). A fresh clone of 5a7eb38 ran `make ci` in 20 minutes: 14 passed,
-0 failed. Flow figures are the flow's own, not sign-off's.
+Tile figures come from run p6 (RTL ca8af26, flow 72172b0) and its sign-off
+run, top figures from run r1 (flow 231f1ab) and its sign-off and own-check
+runs, and function figures from sign-off's bench, goals, coverage and mutant
+checks on those runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 64 pair evaluations a cycle | 64.000, mixed sets of 38 to 1000 particles, no input stall | `+test=workload` |
-| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +8.9 ps at SS by sign-off on the routed tile (61 nets without parasitics); top +10.8 ps placed, -0.30 ps (TNS -0.34 ps) at global route after the clock tree | p5, t4, c4 |
-| Hold at FF, 10 ps uncertainty | met | tile +4.3 ps at FF by sign-off; top +20.0 ps at global route | p5, c4 |
-| Tile utilization | 58% | 57.8% placed, 61.1% after clock tree and route | p5 |
-| Channels between tiles | at most 10 um | 9.936 um between columns, 9.990 um between rows | t3, `make floorplan-top` |
-| Clock insertion | at most 595 ps from the block pin | 464.5 ps at SS (strip registers, and tile pins plus the tiles' view latency) | c4 |
-| Clock skew | 80 ps in a tile, 100 ps across the block | tile 24.6 ps by sign-off; block 69.0 ps at SS, neighbouring tiles within 19.1 ps | p5, c4 |
-| Layers | tiles M1-M6, top M1-M7, M8-M9 power | tile routed on M1-M6; top not routed yet | p5 |
-| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | not run | |
-| Vt mix | SLVT at most 25% of cells | tile 0.5% routed; top 18.8% placed | p5, t3, `make vt-mix-*` |
+| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +15.6 ps by sign-off; top +13.3 ps flat across both levels, sign-off's slack check passes | p6, r1 |
+| Hold at FF, 10 ps uncertainty | met | tile +12.1 ps by sign-off; top +11.8 ps flat | p6, r1 |
+| Tile utilization | 58% | 57.8% placed, 61.3% routed | p6 |
+| Channels between tiles | at most 10 um | 9.936 um between columns, 9.990 um between rows | r1, `make neighbour-routes` |
+| Clock insertion | at most 595 ps from the block pin | 426.2 ps at SS over every register and SRAM of both levels | r1, `make flat-timing` |
+| Clock skew | 80 ps in a tile, 100 ps across the block | 24.8 ps in a tile at most, 82.8 ps across the block, at SS | r1, `make flat-timing` |
+| Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p6, r1 |
+| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.44%; top 2.72% VDD and 3.30% VSS, not met | p6, r1 |
+| Slew limit | Liberty's 320 ps | tile met; top 82 pins over at SS, not met | p6, r1 |
+| Vt mix | SLVT at most 25% of cells | tile 0.3%, top 15.3%, routed | p6, r1, `make vt-mix-*` |
 | Latency | at most 11 cycles from SRAM read to the last tile | 7 cycles, both rows | `make latency` |
-| Neighbour routes | channel width plus 5 um, no top-level cells | no top-level cell on any of the 700 nets; lengths not measured (not routed) | t3 |
-| Tile model accuracy | within 20 ps of flat timing | not run | |
-| Scan | full scan, four chains a tile and four in the strip | tile 4 x 832 and strip 735 to 736 flops, shifted at 5 ns in `make scan-shift-*` | p5, t3 |
-| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,802 routed (ceiling 52,000); top 20,323 placed plus 1,328 ties (ceiling 28,000) | p5, t3 |
+| Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.72 um against 14.99 um, no top-level cell | r1, `make neighbour-routes` |
+| Tile model accuracy | within 20 ps of flat timing | up to 39 ps optimistic at SS, not met (trial top) | `make model-accuracy` |
+| Scan | full scan, four chains a tile and four in the strip | tile 4 x 832 and strip 735 to 736 flops, shifted at 5 ns in `make scan-shift-*` | p6, r1 |
+| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,953 routed (ceiling 52,000); top logic within its 28,000 ceiling by sign-off's size check | p6, r1 |
 | Coverage | 90% of lines and branches | top 99.7% / 99.6%, tile 100% / 100% | signoff coverage |
 | Mutants | 26 of 30 and 14 of 20 | top 29/30 and 20/20, tile 30/30 and 20/20 | signoff mutants |
 
@@ -71,7 +72,10 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks |
 | `make cse_tile-place`, `make cse_tile-views` | the tile through placement, and its LEF and Liberty |
 | `make cse-place`, `make cse-cts`, `make cse-route` | the top through placement, clock tree and routing, on the tile's views |
+| `make cse-eco`, `make cse-final`, `make cse-views` | the top's slew ECO on the routed database, its GDS, and its LEF and Liberty |
 | `make cse_tile-final` | the tile through routing to its GDS |
+| `make flat-timing`, `make model-accuracy` | flat timing across both levels, and the tile view against it |
+| `make neighbour-routes`, `make pin-order-check` | tile-to-tile route lengths and channels, and the stream pin order |
 | `make cases` | regenerate the bench's stimulus and expected beats from the model |
 | `make reset-sim` | the four-state reset simulation in Icarus |
 | `make latency`, `make scan-shift-tile`, `make vt-mix-tile` | the project's own latency, scan shift and Vt checks (and `-top` variants) |
