@@ -105,7 +105,10 @@ findings.
      - M5 straps with an M4 to M5 macro grid over every SRAM, M6 and M7
        straps in the strip, pad-shaped feed points, 0.5% and 2.5% split.
      - sign-off grid and ir checks, both levels
-     - not run yet, needs the layout
+     - tile 0.44% (p6); top r1 2.72% VDD and 3.30% VSS over the 2.5% share,
+       worst at the particle bank (VSS) and an upper tile (VDD), because
+       the 1.6 um M8 and M9 straps spread each pad's current badly; r2 has
+       2 um straps every 7.2 um (``runs/11-top-route-signoff.rst``)
    * - R9
      - With the order collector, bank, bank, streamer about 526 nets cross one
        result bank, which only M6 can carry.
@@ -115,8 +118,8 @@ findings.
      - global route of the top, congestion map in ``runs/``
      - the top's global route after its clock tree ends without overflow,
        with bins near 100% only in the collector and streamer
-       (``runs/07-top-clock.rst``, ``runs/08-top-on-routed-tile.rst``); the
-       detailed route is not done
+       (``runs/07-top-clock.rst``, ``runs/08-top-on-routed-tile.rst``); r1
+       routed with no violation and passes sign-off's routing check
    * - Case 1
      - With flags 16D + 5 apart, the west tile's next load overwrites the east
        tile's last result one cycle before it leaves the shadows, so each row
@@ -133,8 +136,9 @@ findings.
      - Maximum and minimum budgets on every neighbour port, so hold cells sit
        inside the tiles.
      - the tile's hold at FF on its port budgets, the top's flat timing
-     - the routed tile meets hold at FF by the flow's report (+3.1 ps);
-       sign-off and the top's flat timing are not run yet
+     - the tile meets hold at FF by sign-off (+12.1 ps, p6), and flat
+       timing of r1 across both levels gives +72.96 ps on tile-to-tile
+       paths and +11.78 ps overall at FF
    * - Case 3
      - The top's IR analysis sees the tiles without their power, so the drop
        over the tile area reads as almost nothing.
@@ -142,7 +146,8 @@ findings.
      - Every tile instance carries the tile's workload power, and the
        analysis fails if a tile draws nothing.
      - the top's ir check with tile power
-     - not run yet, needs the layout
+     - sign-off's top ir check loads every tile instance with the 16.76 mW
+       of the tile's own run (r1); the drop itself is over its share, see R8
    * - Case 4
      - Port delays counted from the ``clk`` pin turn the top's 350 ps of
        insertion into a 350 ps hold requirement at FF on every input.
