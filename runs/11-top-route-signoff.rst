@@ -35,8 +35,10 @@ never reads.
 Sign-off (``signoff run signoff/cse.toml``) passed lock, design, size,
 structure, equivalence, crossings, grid, placement, parasitics, slack in
 both modes at SS, TT and FF, corners, exceptions, clocks, constraints,
-bench, SDC, coverage, power, gate simulation, macros, routing, RTL and LVS.
-It failed two checks:
+bench, SDC, coverage, power, gate simulation, macros, routing, RTL, LVS,
+DRC (226 of the die's 1,128 windows, 67 minutes on 6 cores), mutants and
+levels (the tile's run says PASS on the same GDS and RTL). It failed two
+checks, so the verdict is SIGNOFF FAIL:
 
 .. code-block:: text
 
@@ -44,6 +46,14 @@ It failed two checks:
                       slew/func/FF: 172 pins over; worst 0.3925 ns
    FAIL  ir           drop/VDD: 2.7236 % (at most 2.5), 19.1 mV at u_tile_r1c2
                       drop/VSS: 3.3011 % (at most 2.5), 23.1 mV at u_particle_ram_a/u_ram
+
+Its figures went to ``runs/signoff.csv``: setup +13.4 ps and hold +5.6 ps
+on the top's own registers (tiles timed by their views), clock latency
+346.0 ps and skew 42.2 ps over the top's registers, port skew 14.2 ps,
+power 182.7 mW on the workload, coverage 99.7% of lines and 99.6% of
+branches, mutants 96.7% with one survivor (``shift | chain_valid[point]``
+stuck at 1 in a tile's point, which the top's bench does not tell apart),
+and 284,201 logic cells over both levels.
 
 The slew misses sit on nets that repair_design had met on estimated wires:
 scan-enable leaves split by repair in the strip (89 pins on one BUFx24) and
