@@ -45,7 +45,7 @@ CSE_TOP_FINAL_INPUTS = flow/cse/layer_rc.tcl
 # $(5) the stage's database
 define cse_top_stage
 	@set -euo pipefail; mkdir -p $(CSE_TOP_BUILD)/stamps; \
-	hash=$$( { echo '$(CSE_TOP_DONT_USE) $(4)'; sha256sum $(2); cat $(3) /dev/null; } | sha256sum | cut -d' ' -f1); \
+	hash=$$( { echo '$(CSE_TOP_DONT_USE) $(4)'; for file in $(2); do sha256sum < $$file; done; cat $(3) /dev/null; } | sha256sum | cut -d' ' -f1); \
 	stamp=$(CSE_TOP_BUILD)/stamps/$(1).sha256; \
 	if [ -f $$stamp ] && [ -f $(CSE_TOP_RESULTS)/$(5) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 	  echo "cse $(1): inputs unchanged"; \
