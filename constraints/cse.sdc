@@ -103,11 +103,11 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold 3 -from [get_ports scan_en]
 
-  # The scan ports switch only at the shift period too. Their setup check at
-  # 889 ps would block hold repair on the tiles' chain inputs, so they get the
-  # same four cycles. Both sign-off modes time them with no exception.
+  # scan_in switches only at the shift period too. Its setup check at 889 ps
+  # would block hold repair on the tiles' chain inputs, so it gets the same
+  # four cycles. Both sign-off modes time it with no exception. scan_out keeps
+  # its functional budget here, because sign-off's func mode holds it to the
+  # 400 ps of every other port.
   set_multicycle_path -setup 4 -from [get_ports scan_in*]
   set_multicycle_path -hold 3 -from [get_ports scan_in*]
-  set_multicycle_path -setup 4 -to [get_ports scan_out*]
-  set_multicycle_path -hold 3 -to [get_ports scan_out*]
 }
