@@ -1,54 +1,55 @@
-# Slew repair of the routed top against its extracted wires
+# Slew and setup repair of the routed top against its extracted wires
 # Placement-stage repair judged the strip's high-fanout nets (scan enable leaves, the streamer's
 # word registers) by estimated wires, and their routed slew came out over the Liberty limit. This
-# round reads the routed database, extracts it, lets repair_design buffer what is over, reroutes
-# only the nets that changed and fills again. It reads 5_3_fillcell.odb and writes 5_route.odb, so
-# that it can run again on the same input.
+# round reads the routed database with parasitics extracted in a session of their own, lets
+# repair_design and repair_timing fix what is over, reroutes only the nets that changed and fills
+# again. It reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run again on the same
+# input. With nothing to fix, 5_route.odb is a plain copy of the routed database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
-file delete -force $results/5_4_eco.done
+file delete -force $results/5_4_eco.done $results/5_4_eco.spef
 
 # Extracted parasitics, read for each corner
-proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+exec $openroad -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  $::env(CSE_FLOW_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
+if {![file exists $results/5_4_eco.spef]} {
+  utl::error FLW 983 "ECO: the extraction session wrote no 5_4_eco.spef"
 }
-
-proc slew_report {label} {
-  utl::info FLW 980 "ECO $label: [sta::max_slew_violation_count] pins over their slew limit"
-  report_check_types -max_slew -max_capacitance -violators
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_4_eco.spef
 }
-
-read_extracted 5_4_eco_before
-slew_report before
+utl::info FLW 980 "ECO: [sta::max_slew_violation_count] pins over their slew limit"
+report_check_types -max_slew -max_capacitance -violators
 
 # Repair
-set locations [dict create]
+# Slew first, then setup at the margin that the flow keeps, both against the extracted wires.
+set places [dict create]
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+report_worst_slack -max
+report_worst_slack -min
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 
-# Wires of every net that gained a cell or lost a place are routed again
+# Wires of every net that gained a cell, or whose cells moved or changed size, are routed again
 set changed [dict create]
 set added 0
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $locations $name]} {
-    if {[dict get $locations $name] eq [$inst getLocation]} { continue }
+  if {[dict exists $places $name]} {
+    if {[dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} { continue }
     incr moved
   } else {
     incr added
@@ -59,12 +60,9 @@ foreach inst [$block getInsts] {
     dict set changed [$net getName] $net
   }
 }
-utl::info FLW 981 "ECO: $added cells added, $moved moved, [dict size $changed] nets to route again"
+utl::info FLW 981 "ECO: $added cells added, $moved moved or resized, [dict size $changed] nets to route again"
 if {$added == 0 && $moved == 0} {
-  global_route -end_incremental
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  orfs_write_db $results/5_route.odb
+  file copy -force $results/5_3_fillcell.odb $results/5_route.odb
   set done [open $results/5_4_eco.done w]
   puts $done "added 0 moved 0 nets 0"
   close $done
@@ -87,10 +85,6 @@ if {$violations > 0} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-read_extracted 5_4_eco_after
-slew_report after
-
 orfs_write_db $results/5_route.odb
 set done [open $results/5_4_eco.done w]
 puts $done "added $added moved $moved nets [dict size $changed]"
