@@ -178,8 +178,18 @@ Area is the placed instance area with taps, as the flow reports it.
      - 0 (router)
      -
      - ``11-top-route-signoff.rst``
+   * - r2
+     - cse
+     - detailed route, ECO, GDS, sign-off (scan_out miss listed)
+     - +15.5
+     - 0
+     - +8.9 (flat)
+     - 0
+     - 0 (router)
+     -
+     - ``12-top-r2.rst``
 
-Figures of p6 and r1 from sign-off where it ran: the tile's slack is
+Figures of p6, r1 and r2 from sign-off where it ran: the tile's slack is
 sign-off's, the top's setup is the flow's final report and its hold the
 flat timing check.
 

@@ -11,42 +11,45 @@ in two rows above a south strip that holds the top's own logic and four SRAMs.
 
 **Status: the tile is signed off, the top is not.** The tile (`cse_tile`,
 run p6) gives SIGNOFF PASS with its figures in `runs/signoff.csv`. The top
-(`cse`, run r1) is routed to GDS on the p6 tile's views, and its first whole
-sign-off run passed every check but two: 82 pins over the slew limit and
-2.72% / 3.30% of IR drop against the top's 2.5% share
-(`runs/11-top-route-signoff.rst`). A denser M8/M9 mesh, a slew margin and a
-scripted slew ECO are in the flow for the next top run (r2). Flat timing,
-neighbour routes, the pin order and the other own checks pass on r1; the
-tile view's accuracy does not. `signoff/pending` lists every open item with
-its cause, and `runs/README.rst` every run.
+(`cse`, run r2) is routed to GDS on the p6 tile's views and passes every
+sign-off check that has finished but one: `scan_out[24]` misses its 400 ps
+functional output budget by 11.1 ps, listed in `signoff/pending` with its
+fix (056555b), which takes effect at the top's next synthesis
+(`runs/12-top-r2.rst`). The first routed top, r1, had failed on slew and IR
+drop (`runs/11-top-route-signoff.rst`); r2 meets both with a denser M8/M9
+mesh, a slew margin in repair and a scripted ECO stage. Flat timing,
+neighbour routes, the pin order and the other own checks pass, except flat
+setup on the same scan_out path and the tile view's accuracy.
+`signoff/pending` lists every open item with its cause, and
+`runs/README.rst` every run.
 
 ## Targets and measured results
 
 Tile figures come from run p6 (RTL ca8af26, flow 72172b0) and its sign-off
-run, top figures from run r1 (flow 231f1ab) and its sign-off and own-check
-runs, and function figures from sign-off's bench, goals, coverage and mutant
-checks on those runs.
+run. Top figures come from run r2 (flow 9a4e938 without 056555b) and its
+sign-off and own-check runs, except where r1 is named. Function figures come
+from sign-off's bench, goals, coverage and mutant checks on those runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 64 pair evaluations a cycle | 64.000, mixed sets of 38 to 1000 particles, no input stall | `+test=workload` |
-| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +15.6 ps by sign-off; top +13.3 ps flat across both levels, sign-off's slack check passes | p6, r1 |
-| Hold at FF, 10 ps uncertainty | met | tile +12.1 ps by sign-off; top +11.8 ps flat | p6, r1 |
+| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +15.6 ps by sign-off; top: every path but one port met, `scan_out[24]` -11.1 ps by sign-off (-17.4 ps flat); flat across both levels +15.5 ps elsewhere | p6, r2 |
+| Hold at FF, 10 ps uncertainty | met | tile +12.1 ps by sign-off; top +8.9 ps flat | p6, r2 |
 | Tile utilization | 58% | 57.8% placed, 61.3% routed | p6 |
 | Channels between tiles | at most 10 um | 9.936 um between columns, 9.990 um between rows | r1, `make neighbour-routes` |
-| Clock insertion | at most 595 ps from the block pin | 426.2 ps at SS over every register and SRAM of both levels | r1, `make flat-timing` |
-| Clock skew | 80 ps in a tile, 100 ps across the block | 24.8 ps in a tile at most, 82.8 ps across the block, at SS | r1, `make flat-timing` |
-| Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p6, r1 |
-| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.44%; top 2.72% VDD and 3.30% VSS, not met | p6, r1 |
-| Slew limit | Liberty's 320 ps | tile met; top 82 pins over at SS, not met | p6, r1 |
+| Clock insertion | at most 595 ps from the block pin | 420.9 ps at SS over every register and SRAM of both levels | r2, `make flat-timing` |
+| Clock skew | 80 ps in a tile, 100 ps across the block | 24.8 ps in a tile at most, 70.9 ps across the block, at SS | r2, `make flat-timing` |
+| Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p6, r2 |
+| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.44%; top 0.91% VDD and 1.04% VSS (r1 with the thin mesh: 2.72% and 3.30%) | p6, r2 |
+| Slew limit | Liberty's 320 ps | no pin over it at either level (r1: 82 pins at SS) | p6, r2 |
 | Vt mix | SLVT at most 25% of cells | tile 0.3%, top 15.3%, routed | p6, r1, `make vt-mix-*` |
 | Latency | at most 11 cycles from SRAM read to the last tile | 7 cycles, both rows | `make latency` |
 | Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.72 um against 14.99 um, no top-level cell | r1, `make neighbour-routes` |
-| Tile model accuracy | within 20 ps of flat timing | up to 39 ps optimistic at SS, not met (trial top) | `make model-accuracy` |
+| Tile model accuracy | within 20 ps of flat timing | plain views up to 49.2 ps optimistic; derated views 35.0 ps at SS (rst_n slew), 19.1 ps at FF; not met | r1, `make model-accuracy` |
 | Scan | full scan, four chains a tile and four in the strip | tile 4 x 832 and strip 735 to 736 flops, shifted at 5 ns in `make scan-shift-*` | p6, r1 |
-| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,953 routed (ceiling 52,000); top logic within its 28,000 ceiling by sign-off's size check | p6, r1 |
+| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,953 routed (ceiling 52,000); top 18,681 logic cells synthesized, 284,201 over both levels | p6, r1 |
 | Coverage | 90% of lines and branches | top 99.7% / 99.6%, tile 100% / 100% | signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 | top 29/30 and 20/20, tile 30/30 and 20/20 | signoff mutants |
+| Mutants | 26 of 30 and 14 of 20 | top 96.7% (one survivor, listed), tile 100% | signoff mutants |
 
 `POINT_DEPTH` stays at 2 although the tile is larger than its cell estimate,
 because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.rst`).
