@@ -83,3 +83,15 @@ RTL, power, mutants, routing and ir:
 
    ir drop/VDD 0.91% (6.4 mV), drop/VSS 1.04% (7.3 mV), limit 2.5%, at the 320 points of each rail
 
+LVS passes on it (r2's first database had failed on three patch shapes).
+The own checks on the same database:
+
+.. code-block:: text
+
+   FLAT TIMING FAIL 1 items: setup ss func -17.42 ps at port scan_out[24] (inside tiles +15.59,
+     tile to tile +312.99, strip to tile +51.74, strip +15.49); hold ff func +8.94 ps;
+     insertion 420.9 ps at SS, skew 70.9 ps across the block
+   NEIGHBOUR ROUTES PASS 700 nets, worst 10.720 um, channels at most 9.990 um
+   PIN ORDER PASS, FLOORPLAN PASS cse: 9 checks, SCAN SHIFT PASS top: 4 chains
+   VT MIX PASS top: SLVT 4,114 of 27,073 cells (15.2%)
+

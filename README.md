@@ -36,17 +36,17 @@ from sign-off's bench, goals, coverage and mutant checks on those runs.
 | Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +15.6 ps by sign-off; top: every path but one port met, `scan_out[24]` -11.1 ps by sign-off (-17.4 ps flat); flat across both levels +15.5 ps elsewhere | p6, r2 |
 | Hold at FF, 10 ps uncertainty | met | tile +12.1 ps by sign-off; top +8.9 ps flat | p6, r2 |
 | Tile utilization | 58% | 57.8% placed, 61.3% routed | p6 |
-| Channels between tiles | at most 10 um | 9.936 um between columns, 9.990 um between rows | r1, `make neighbour-routes` |
+| Channels between tiles | at most 10 um | 9.936 um between columns, 9.990 um between rows | r2, `make neighbour-routes` |
 | Clock insertion | at most 595 ps from the block pin | 420.9 ps at SS over every register and SRAM of both levels | r2, `make flat-timing` |
 | Clock skew | 80 ps in a tile, 100 ps across the block | 24.8 ps in a tile at most, 70.9 ps across the block, at SS | r2, `make flat-timing` |
 | Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p6, r2 |
 | Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.44%; top 0.91% VDD and 1.04% VSS (r1 with the thin mesh: 2.72% and 3.30%) | p6, r2 |
 | Slew limit | Liberty's 320 ps | no pin over it at either level (r1: 82 pins at SS) | p6, r2 |
-| Vt mix | SLVT at most 25% of cells | tile 0.3%, top 15.3%, routed | p6, r1, `make vt-mix-*` |
+| Vt mix | SLVT at most 25% of cells | tile 0.3%, top 15.2%, routed | p6, r2, `make vt-mix-*` |
 | Latency | at most 11 cycles from SRAM read to the last tile | 7 cycles, both rows | `make latency` |
-| Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.72 um against 14.99 um, no top-level cell | r1, `make neighbour-routes` |
+| Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.72 um against 14.99 um, no top-level cell | r2, `make neighbour-routes` |
 | Tile model accuracy | within 20 ps of flat timing | plain views up to 49.2 ps optimistic; derated views 35.0 ps at SS (rst_n slew), 19.1 ps at FF; not met | r1, `make model-accuracy` |
-| Scan | full scan, four chains a tile and four in the strip | tile 4 x 832 and strip 735 to 736 flops, shifted at 5 ns in `make scan-shift-*` | p6, r1 |
+| Scan | full scan, four chains a tile and four in the strip | tile 4 x 832 and strip 735 to 736 flops, shifted at 5 ns in `make scan-shift-*` | p6, r2 |
 | Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,953 routed (ceiling 52,000); top 18,681 logic cells synthesized, 284,201 over both levels | p6, r1 |
 | Coverage | 90% of lines and branches | top 99.7% / 99.6%, tile 100% / 100% | signoff coverage |
 | Mutants | 26 of 30 and 14 of 20 | top 96.7% (one survivor, listed), tile 100% | signoff mutants |
