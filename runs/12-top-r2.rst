@@ -95,3 +95,10 @@ The own checks on the same database:
    PIN ORDER PASS, FLOORPLAN PASS cse: 9 checks, SCAN SHIFT PASS top: 4 chains
    VT MIX PASS top: SLVT 4,114 of 27,073 cells (15.2%)
 
+The whole run ends SIGNOFF OPEN: 28 checks pass, DRC among them (226 of
+1,128 windows, 41 minutes on 13 cores, no marker outside the rules that
+stock blocks break), and slack is open on the listed scan_out item. Its
+figures replace r1's in ``runs/signoff.csv``: setup -11.1 ps (that one
+port), hold +8.9 ps on the top's own registers, clock latency 346.9 ps and
+skew 40.6 ps over them, port skew 17.8 ps, power 182.7 mW, IR 1.04%.
+

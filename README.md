@@ -11,10 +11,11 @@ in two rows above a south strip that holds the top's own logic and four SRAMs.
 
 **Status: the tile is signed off, the top is not.** The tile (`cse_tile`,
 run p6) gives SIGNOFF PASS with its figures in `runs/signoff.csv`. The top
-(`cse`, run r2) is routed to GDS on the p6 tile's views and passes every
-sign-off check that has finished but one: `scan_out[24]` misses its 400 ps
-functional output budget by 11.1 ps, listed in `signoff/pending` with its
-fix (056555b), which takes effect at the top's next synthesis
+(`cse`, run r2) is routed to GDS on the p6 tile's views, and its whole
+sign-off run gives SIGNOFF OPEN: 28 checks pass, DRC and LVS among them, and
+one item is open: `scan_out[24]` misses its 400 ps functional output budget
+by 11.1 ps. It is listed in `signoff/pending` with its fix (056555b), which
+takes effect at the top's next synthesis
 (`runs/12-top-r2.rst`). The first routed top, r1, had failed on slew and IR
 drop (`runs/11-top-route-signoff.rst`); r2 meets both with a denser M8/M9
 mesh, a slew margin in repair and a scripted ECO stage. Flat timing,
