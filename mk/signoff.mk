@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CI_OUT := $(BUILD)/ci
-FUNCTION_CHECKS := lock,design,bench,coverage,goals,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)

@@ -70,3 +70,8 @@ ir_drop_pct = 2.5
 [[goal]]
 figure = "bench_pairs_per_cycle"
 min = 64
+
+# Outline from the tile's outline, 10 um channels and the strip, fixed at RTL freeze (460.944 x 231.12 um)
+[[goal]]
+figure = "die_area_um2"
+max = 106534

@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 # The tile's share of the 3% static drop
 [limits]
 ir_drop_pct = 0.5
+
+# Outline at 58% utilization, fixed at RTL freeze (106.704 x 78.57 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8384
