@@ -2,9 +2,9 @@
 
 CSE_TOP_BUILD ?= $(BUILD)/cse
 CSE_TOP_CONFIG := flow/cse/config.mk
-CSE_TOP_VIEWS ?= $(BUILD)/cse_tile/views
+CSE_TOP_VIEWS ?= $(BUILD)/cse_tile/views_derated
 CSE_TOP_COMMON ?= flow/common
-CSE_TOP_CORES ?= 4
+CSE_TOP_CORES ?= 8
 CSE_TOP_RESULTS = $(CSE_TOP_BUILD)/results/asap7/cse/base
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
@@ -32,6 +32,7 @@ CSE_TOP_SYNTH_INPUTS = $(CSE_TOP_RTL) $(CSE_TOP_TILE_FILES) $(CSE_TOP_CONFIG) co
 CSE_TOP_FLOORPLAN_INPUTS = $(CSE_TOP_CONFIG) $(addprefix flow/cse/,outline.tcl macro_place.tcl pdn.tcl) \
   $(addprefix $(CSE_TOP_COMMON)/,dont_use.tcl scan_swap.tcl)
 CSE_TOP_PLACE_INPUTS = flow/cse/place.mk flow/cse/head_registers.tcl flow/cse/post_resize.tcl \
+  flow/cse/post_global_place.tcl flow/cse/reset_tree.tcl \
   $(addprefix $(CSE_TOP_COMMON)/,post_global_place.tcl scan_stitch.tcl port_buffers.tcl)
 CSE_TOP_CTS_INPUTS = flow/cse/cts.mk flow/cse/clock_trunk.tcl flow/cse/post_cts.tcl flow/cse/clock_measure.tcl
 CSE_TOP_GROUTE_INPUTS = flow/cse/route.mk flow/cse/fastroute.tcl

@@ -65,7 +65,7 @@ ci-tile-early: ci-tile-flow
 # The top is placed only by a whole build, so every landing judges its synthesized netlist.
 # Its synthesis reads the tile's views, which come from the placed tile.
 ci-top-early: ci-tile-flow
-	$(call ci_step,top-early,$(MAKE) --no-print-directory cse_tile-views && $(MAKE) --no-print-directory cse-synth && $(SIGNOFF) run signoff/cse.toml --early $(TOP_SYNTH) -j $(SIGNOFF_CORES) --out $(CI_OUT)/signoff.cse.early)
+	$(call ci_step,top-early,$(MAKE) --no-print-directory -j 3 cse_tile-derated-views && $(MAKE) --no-print-directory cse-synth && $(SIGNOFF) run signoff/cse.toml --early $(TOP_SYNTH) -j $(SIGNOFF_CORES) --out $(CI_OUT)/signoff.cse.early)
 
 ci-floorplan-tile: ci-tile-flow
 	$(call ci_step,floorplan-tile,$(MAKE) --no-print-directory floorplan-tile)
@@ -123,20 +123,30 @@ floorplan-bad-case:
 	@echo "PASS  the floorplan check failed its bad case for the planted fault"
 
 # Full sign-off, tile first, since the top's check 'levels' reads the tile's report
+# Every step's start and end go to signoff_times.txt, for the run record.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
+SIGNOFF_OWN_CHECKS := reset-sim latency scan-shift-tile scan-shift-top scan-shift-bad-case vt-mix-tile vt-mix-top \
+  flat-timing flat-timing-bad-case model-accuracy model-accuracy-bad-case \
+  neighbour-routes neighbour-routes-bad-case pin-order-check pin-order-bad-case
+
+timed = start=$$(date +%s); $(1); step_status=$$?; \
+  echo "$$(date -u +%FT%TZ) $(2) $$(( $$(date +%s) - start )) s status $$step_status" >> $(SIGNOFF_TIMES); \
+  test $$step_status -eq 0
+
 signoff: | $(BUILD)
-	$(MAKE) --no-print-directory cse_tile-final
-	$(MAKE) --no-print-directory cse_tile-views
-	$(MAKE) --no-print-directory cse-final
-	$(MAKE) --no-print-directory cse-views
-	status=0; \
-	$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory floorplan-tile || status=1; \
-	$(MAKE) --no-print-directory floorplan-top || status=1; \
-	for check in reset-sim latency scan-shift-tile scan-shift-top vt-mix-tile vt-mix-top \
-	    flat-timing flat-timing-bad-case model-accuracy model-accuracy-bad-case \
-	    neighbour-routes neighbour-routes-bad-case pin-order-check pin-order-bad-case; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	@echo "$$(date -u +%FT%TZ) make signoff at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
+	@$(call timed,$(MAKE) --no-print-directory cse_tile-final,cse_tile-final)
+	@$(call timed,$(MAKE) --no-print-directory -j 3 cse_tile-derated-views,cse_tile-views)
+	@$(call timed,$(MAKE) --no-print-directory cse-final,cse-final)
+	@$(call timed,$(MAKE) --no-print-directory cse-views,cse-views)
+	@status=0; \
+	$(call timed,$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_JOBS),signoff-cse_tile) || status=1; \
+	$(call timed,$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_JOBS),signoff-cse) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory floorplan-tile,floorplan-tile) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory floorplan-top,floorplan-top) || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(call timed,$(MAKE) --no-print-directory $$check,$$check) || status=1; \
 	done; \
 	exit $$status
 

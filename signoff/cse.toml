@@ -29,9 +29,9 @@ model = ["sim/fakeram7_64x256.v"]
 # Hardened tile, placed eight times
 [[macro]]
 name = "cse_tile"
-lef = "build/cse_tile/views/cse_tile.lef"
+lef = "build/cse_tile/views_derated/cse_tile.lef"
 gds = "build/cse_tile/results/asap7/cse_tile/base/6_final.gds"
-lib = { slow = "build/cse_tile/views/cse_tile_ss.lib", typical = "build/cse_tile/views/cse_tile_tt.lib", fast = "build/cse_tile/views/cse_tile_ff.lib" }
+lib = { slow = "build/cse_tile/views_derated/cse_tile_ss.lib", typical = "build/cse_tile/views_derated/cse_tile_tt.lib", fast = "build/cse_tile/views_derated/cse_tile_ff.lib" }
 report = "build/signoff/cse_tile/report.json"
 
 # Scan

@@ -10,7 +10,7 @@ export CSE_COMMON_DIR ?= $(CSE_ROOT)/flow/common
 export CSE_SDC = $(CSE_ROOT)/constraints/cse.sdc
 
 # Tile abstract and SRAM views
-CSE_TILE_VIEWS ?= $(CSE_ROOT)/build/cse_tile/views
+CSE_TILE_VIEWS ?= $(CSE_ROOT)/build/cse_tile/views_derated
 export CSE_TILE_LEF = $(CSE_TILE_VIEWS)/cse_tile.lef
 ifeq ($(wildcard $(CSE_TILE_LEF)),)
   $(error $(CSE_TILE_LEF) is missing: build the tile's views first)

@@ -7,7 +7,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CSE_FLOW_DIR)/head_registers.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 32
 export DONT_BUFFER_PORTS = 1
-export POST_GLOBAL_PLACE_TCL = $(CSE_COMMON_DIR)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(CSE_FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(CSE_FLOW_DIR)/post_resize.tcl
 
 # Repair aims 25% under the slew limit. With no margin, the strip's high-fanout nets (scan enable

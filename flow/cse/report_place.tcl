@@ -46,10 +46,11 @@ worst_path "Worst setup" -corner slow -path_delay max
 worst_path "Worst hold" -corner fast -path_delay min
 
 # Tile-to-tile nets
-# Every dont_touch net must still join exactly two tile pins and nothing else.
+# Every dont_touch net but those of the reset and scan enable trees must still join
+# exactly two tile pins and nothing else.
 set tile_nets 0
 foreach net [$block getNets] {
-  if {![$net isDoNotTouch]} {
+  if {![$net isDoNotTouch] || [regexp {^(rst_n|scan_en)_} [$net getName]]} {
     continue
   }
   set masters [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
@@ -125,6 +126,20 @@ if {$mode eq "func"} {
   }
   puts [format "drain from u_tile_r0c0 south pins to capture: %.1f ps with setup (limit %.0f), %s" \
     $worst_used $limit $worst_drain]
+}
+
+# Reset and scan enable at the tile pins
+puts ""
+foreach name {rst_n scan_en} {
+  foreach pin [get_pins u_tile_*/$name] {
+    set slew 0.0
+    set arrival 0.0
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [get_property $pin slew_max_$edge])}]
+      set arrival [expr {max($arrival, [get_property $pin arrival_max_$edge])}]
+    }
+    puts [format "%s: slew %.1f ps, latest arrival %.1f ps" [get_full_name $pin] $slew $arrival]
+  }
 }
 
 # Channels between tiles

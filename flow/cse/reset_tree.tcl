@@ -1,0 +1,177 @@
+# Reset and scan enable trees to the tiles
+# Left to repair, each of rst_n and scan_en reached the tiles through a few buffers strung
+# along the strip, and the upper tiles saw edges of up to 220 ps. Each net instead gets an
+# H-tree of its own: a root in the middle channel, halfway up the lower row, four branch
+# buffers where the two outer channels meet the strip and the channel between the rows,
+# and a pin buffer just below every tile pin. Every pin is three buffers from its source,
+# the root is equally far from each branch and each branch serves its two neighbouring
+# pins, so the arrivals stay close and the edge at the pin is short. The tree nets are
+# kept out of later repair.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Floorplan by query
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cse_tile"} {
+    lappend tiles $inst
+  }
+}
+if {[llength $tiles] != 8} {
+  utl::error FLW 970 "Expected 8 tiles, found [llength $tiles]"
+}
+set lower_bottom [tcl::mathfunc::min {*}[lmap tile $tiles {[$tile getBBox] yMin}]]
+set lower_row {}
+set upper_row {}
+foreach tile $tiles {
+  if {[[$tile getBBox] yMin] == $lower_bottom} {
+    lappend lower_row $tile
+  } else {
+    lappend upper_row $tile
+  }
+}
+set by_x {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}}
+set lower_row [lsort -command $by_x $lower_row]
+set upper_row [lsort -command $by_x $upper_row]
+set upper_bottom [[[lindex $upper_row 0] getBBox] yMin]
+
+set branch_x {}
+foreach {west east} $lower_row {
+  lappend branch_x [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+}
+set center_x [expr {([lindex $branch_x 0] + [lindex $branch_x end]) / 2}]
+
+# Pin buffers sit a micron below the tile edge and four microns east of the pin, clear of
+# the clock pin buffer that the tree step puts straight below clk.
+set pin_offset_x [expr {4 * $dbu}]
+set pin_offset_y [expr {1 * $dbu}]
+set branch_offset_y [expr {3 * $dbu}]
+set root_y [expr {($lower_bottom + $upper_bottom) / 2}]
+
+proc tree_buffer {name cell x y input_net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 971 "No cell $cell"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend ::tile_tree_nets $output
+  return $output
+}
+
+# Source of a tile pin
+# The walk goes up through buffers that placement added and stops at the first cell that is
+# not one, or at a port buffer, whose output net is then the source.
+proc pin_source {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set input [[$inst findITerm A] getNet]
+    if {[llength [$input getBTerms]]} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+# A net left with only its driver loses it, and so on up a chain of buffers, short of the source
+proc drop_if_idle {net source} {
+  if {$net eq $source || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+    return
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  drop_if_idle $input $source
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set ::tile_tree_nets {}
+foreach pin {rst_n scan_en} {
+  # One source for all eight pins
+  set source ""
+  foreach tile $tiles {
+    set tile_source [pin_source [$tile findITerm $pin]]
+    if {$source eq ""} {
+      set source $tile_source
+    } elseif {$tile_source ne $source} {
+      utl::error FLW 972 "$pin of [$tile getName] comes from [$tile_source getName], the others from [$source getName]"
+    }
+  }
+
+  # The tile pins leave their nets, and buffers left driving nothing go
+  foreach tile $tiles {
+    set iterm [$tile findITerm $pin]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    drop_if_idle $old_net $source
+  }
+
+  # A source that served the tiles alone gives way to the net above its buffer
+  while {![llength [$source getBTerms]] && [llength [$source getITerms]] == 1} {
+    set inst [[lindex [$source getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $source
+    set source $input
+  }
+  set source_name [$source getName]
+
+  # Root, branches and pin buffers
+  set root_net [tree_buffer ${pin}_tile_root BUFx16f_ASAP7_75t_L $center_x $root_y $source]
+  foreach x $branch_x side {west east} {
+    set columns {0 1}
+    if {$side eq "east"} {
+      set columns {2 3}
+    }
+    foreach row {lower upper} {
+      set row_bottom [[[lindex [set ${row}_row] 0] getBBox] yMin]
+      set branch_net [tree_buffer ${pin}_tile_branch_${row}_$side BUFx12f_ASAP7_75t_L $x \
+                        [expr {$row_bottom - $branch_offset_y}] $root_net]
+      foreach column $columns {
+        set tile [lindex [set ${row}_row] $column]
+        set iterm [$tile findITerm $pin]
+        set pin_x [lindex [pin_center $iterm] 0]
+        set leaf_net [tree_buffer ${pin}_[$tile getName] BUFx4f_ASAP7_75t_L [expr {$pin_x + $pin_offset_x}] \
+                        [expr {$row_bottom - $pin_offset_y}] $branch_net]
+        $iterm connect $leaf_net
+      }
+    }
+  }
+  utl::info FLW 973 "$pin: tree from $source_name to the 8 tile pins, 13 buffers"
+}
+
+foreach net $::tile_tree_nets {
+  $net setDoNotTouch 1
+}
+estimate_parasitics -placement
+global_connect
