@@ -359,7 +359,12 @@ Tile ports
 ==========
 
 ``cse_tile`` is tested where it stands, by the top's bench, and its ports are
-given here for the top's own connections and for the tile's constraints.
+given here for the top's own connections and for the tile's constraints. The
+bench also holds one tile of its own beside the engine, with its broadcast
+inputs idle, and drives its ``drain_east`` port with bursts of valid and
+invalid words and long pauses. A model of the drain chain checks
+``drain_west`` and ``drain_south`` in every cycle, so a chain that shifts when
+no valid word is held, or holds when one is, fails the bench.
 
 .. list-table:: Ports of ``cse_tile``
    :header-rows: 1

@@ -15,6 +15,9 @@ module cse_tb;
   localparam int CYCLE_LIMIT = 400000;
   localparam int MAX_REPORTS = 8;
   localparam int FIRST_STALL_CYCLES = 3000;
+  localparam int CHAIN_LENGTH = POINTS_PER_TILE + 1;
+  localparam int CHAIN_MIN_WORDS = 100;
+  localparam int CHAIN_MIN_HOLDS = 8;
 
   // Case file entries
   localparam logic [3:0] KIND_WORD = 4'h0;
@@ -58,6 +61,56 @@ module cse_tb;
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
+  );
+
+  // Drain tile
+  // A second tile stands outside the engine so that the bench can drive its drain input and watch
+  // its drain register directly. Its broadcast inputs stay idle, so it never swaps, and its chain
+  // carries only what enters from the east.
+  logic [31:0] chain_east_data;
+  logic chain_east_valid;
+  logic [31:0] chain_west_data;
+  logic chain_west_valid;
+  logic [31:0] chain_south_data;
+  logic chain_south_valid;
+
+  cse_tile drain_tile (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .scan_in(4'd0),
+    .scan_out(),
+    .tile_id(3'd1),
+    .bcast_west_data(64'd0),
+    .bcast_west_valid(1'b0),
+    .bcast_west_config(1'b0),
+    .bcast_west_last(1'b0),
+    .bcast_south_data(64'd0),
+    .bcast_south_valid(1'b0),
+    .bcast_south_config(1'b0),
+    .bcast_south_last(1'b0),
+    .bcast_east_data(),
+    .bcast_east_valid(),
+    .bcast_east_config(),
+    .bcast_east_last(),
+    .drain_east_data(chain_east_data),
+    .drain_east_valid(chain_east_valid),
+    .drain_west_data(chain_west_data),
+    .drain_west_valid(chain_west_valid),
+    .drain_south_data(chain_south_data),
+    .drain_south_valid(chain_south_valid),
+    .ft_bcast_south_data(64'd0),
+    .ft_bcast_south_valid(1'b0),
+    .ft_bcast_south_config(1'b0),
+    .ft_bcast_south_last(1'b0),
+    .ft_bcast_north_data(),
+    .ft_bcast_north_valid(),
+    .ft_bcast_north_config(),
+    .ft_bcast_north_last(),
+    .ft_drain_north_data(32'd0),
+    .ft_drain_north_valid(1'b0),
+    .ft_drain_south_data(),
+    .ft_drain_south_valid()
   );
 
   logic [71:0] stimulus [ENTRY_DEPTH];
@@ -117,6 +170,21 @@ module cse_tb;
   int configs_in_window;
   real figure;
 
+  // Drain tile model and traffic
+  logic [31:0] shadow_data [POINTS_PER_TILE];
+  bit shadow_valid [POINTS_PER_TILE];
+  bit shadow_known [POINTS_PER_TILE];
+  logic [31:0] drain_data;
+  bit drain_valid;
+  bit drain_known;
+  bit chain_reset_seen;
+  logic [31:0] chain_random;
+  int chain_burst_left;
+  int chain_idle_left;
+  int chain_idle_edges;
+  int chain_words;
+  int chain_holds;
+
   function automatic logic [3:0] kind_of(input logic [71:0] entry);
     return entry[71:68];
   endfunction
@@ -133,6 +201,17 @@ module cse_tb;
 
   function automatic int random_below(input int limit);
     return int'(next_random() % limit);
+  endfunction
+
+  // The drain tile draws from its own sequence, so the engine's gaps and stalls stay as they were
+  function automatic int chain_random_below(input int limit);
+    logic [31:0] value;
+    value = chain_random;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    chain_random = value;
+    return int'(value % limit);
   endfunction
 
   task automatic report(input string text);
@@ -161,6 +240,10 @@ module cse_tb;
       end
     end
     $display("%0d beats checked, %0d cycles", beats_seen, cycle);
+    $display("drain tile: %0d words passed, %0d long holds", chain_words, chain_holds);
+    if (chain_words < CHAIN_MIN_WORDS || chain_holds < CHAIN_MIN_HOLDS)
+      report($sformatf("drain tile saw %0d words and %0d long holds, fewer than %0d and %0d",
+                       chain_words, chain_holds, CHAIN_MIN_WORDS, CHAIN_MIN_HOLDS));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -228,6 +311,22 @@ module cse_tb;
     configs_seen = 0;
     configs_in_window = 0;
     figure = 0.0;
+    chain_east_data = '0;
+    chain_east_valid = 1'b0;
+    for (int index = 0; index < POINTS_PER_TILE; index++) begin
+      shadow_data[index] = '0;
+      shadow_valid[index] = 0;
+      shadow_known[index] = 0;
+    end
+    drain_data = '0;
+    drain_valid = 0;
+    drain_known = 0;
+    chain_reset_seen = 0;
+    chain_burst_left = 0;
+    chain_idle_left = 0;
+    chain_idle_edges = 0;
+    chain_words = 0;
+    chain_holds = 0;
 
     test_name = "";
     seed = 1;
@@ -236,6 +335,8 @@ module cse_tb;
     end
     random_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
     if (random_state == 0) random_state = 32'h1;
+    chain_random = 32'h2545F491 ^ (seed * 32'h01000193);
+    if (chain_random == 0) chain_random = 32'h1;
 
     // Run modes
     gap_percent = 0;
@@ -502,6 +603,72 @@ module cse_tb;
       report("watchdog: cycle limit reached");
       finish_run();
     end
+  end
+
+  // Drain tile against the shift rule
+  // Invalid words carry random data, so a shadow that moves when it should hold shows up at the
+  // drain register. A reset clears the shadows and the drain valid bit but not the drain data.
+  always @(posedge clk) begin : drain_tile_cycle
+    bit shift;
+
+    if (chain_reset_seen) begin
+      if (chain_west_valid !== drain_valid || chain_south_valid !== drain_valid)
+        report($sformatf("drain tile valid west %b south %b, expected %b",
+                         chain_west_valid, chain_south_valid, drain_valid));
+      if (drain_known && (chain_west_data !== drain_data || chain_south_data !== drain_data))
+        report($sformatf("drain tile data west %08h south %08h, expected %08h after %0d idle cycles",
+                         chain_west_data, chain_south_data, drain_data, chain_idle_edges));
+    end
+
+    if (!rst_n) begin
+      drain_data = shadow_data[0];
+      drain_known = shadow_known[0];
+      drain_valid = 0;
+      for (int index = 0; index < POINTS_PER_TILE; index++) begin
+        shadow_data[index] = '0;
+        shadow_valid[index] = 0;
+        shadow_known[index] = 1;
+      end
+      chain_reset_seen = 1;
+      chain_idle_edges = 0;
+    end else begin
+      shift = chain_east_valid || drain_valid;
+      for (int index = 0; index < POINTS_PER_TILE; index++) shift = shift || shadow_valid[index];
+      drain_data = shadow_data[0];
+      drain_valid = shadow_valid[0];
+      drain_known = shadow_known[0];
+      if (shift) begin
+        for (int index = 0; index < POINTS_PER_TILE - 1; index++) begin
+          shadow_data[index] = shadow_data[index + 1];
+          shadow_valid[index] = shadow_valid[index + 1];
+          shadow_known[index] = shadow_known[index + 1];
+        end
+        shadow_data[POINTS_PER_TILE - 1] = chain_east_data;
+        shadow_valid[POINTS_PER_TILE - 1] = chain_east_valid;
+        shadow_known[POINTS_PER_TILE - 1] = 1;
+        chain_idle_edges = 0;
+      end else begin
+        chain_idle_edges = chain_idle_edges + 1;
+        if (chain_idle_edges == CHAIN_LENGTH + 1 && chain_reset_seen && drain_known)
+          chain_holds = chain_holds + 1;
+      end
+      if (chain_east_valid && chain_reset_seen) chain_words = chain_words + 1;
+    end
+
+    // Bursts with gaps, then either a short pause or one long enough for the chain to empty and hold
+    if (chain_burst_left == 0 && chain_idle_left == 0) begin
+      chain_burst_left = 1 + chain_random_below(2 * CHAIN_LENGTH);
+      if (chain_random_below(2) == 0) chain_idle_left = chain_random_below(4);
+      else chain_idle_left = 2 * CHAIN_LENGTH + chain_random_below(CHAIN_LENGTH);
+    end
+    if (chain_burst_left > 0) begin
+      chain_burst_left = chain_burst_left - 1;
+      chain_east_valid <= chain_random_below(4) != 0;
+    end else begin
+      chain_idle_left = chain_idle_left - 1;
+      chain_east_valid <= 1'b0;
+    end
+    chain_east_data <= 32'(chain_random_below(65536)) << 16 | 32'(chain_random_below(65536));
   end
 
 endmodule
