@@ -5,38 +5,17 @@ Avulsion-CSE integration
 Avulsion-CSE is delivered as one hard macro, ``cse``, for the ASAP7 node ASIC.
 It takes particles on a 64-bit AXI4-Stream, spreads their charges onto a
 4 x 4 x 4 block of grid points (``POINT_DEPTH`` = 2) and returns the sums on
-a second 64-bit AXI4-Stream, at 1.125 GHz. The outline is 460.944 x
-231.12 um, and the LEF gives the final one. Both streams and the clock sit
-on the south edge, and the pin-order file and the LEF give the place of every
-pin. The ports and their behaviour are specified in ``doc/interface.rst``, and
-the design in ``doc/specification.rst``.
+a second 64-bit AXI4-Stream, at 1.125 GHz (889 ps). Inside, eight copies of
+the hardened tile ``cse_tile`` sit in two rows above a south strip that holds
+the top's own logic and four SRAMs. The ports and their behaviour are
+specified in ``doc/interface.rst``, and the design in
+``doc/specification.rst``.
 
-Deliverables
-============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Content
-   * - GDS of ``cse`` and ``cse_tile``
-     - layout of the block, and of the tile that it places eight times
-   * - LEF of ``cse`` and ``cse_tile``
-     - outline, pins and obstructions
-   * - Liberty of ``cse`` and ``cse_tile``
-     - timing models at SS, TT and FF
-   * - netlist, SPEF and SDC
-     - the routed block's gate-level netlist, its parasitics and its
-       constraints by mode
-   * - pin-order file (``doc/cse_pin_order.csv``)
-     - the order and place of the ``s_axis`` and ``m_axis`` pins on the south
-       edge, matching the neighbours' pin order, written at RTL freeze
-   * - ``model/cse_model.py``
-     - the bit-exact reference model, Python 3 with the standard library only
-
-The chip's own checks need only the block's views. The tile's views are
-delivered beside them because the block contains the tile.
+The tile is signed off (run p6) and the block is not yet. On run r2 one
+functional output budget is missed, ``scan_out[24]`` by 11.1 ps, and
+``signoff/pending`` lists it with its fix. Figures marked *(figure from the
+release run)* will be filled in from the first clean build that passes
+sign-off at both levels.
 
 Four engines
 ============
@@ -53,26 +32,134 @@ of reach. The origin word also closes any set still open. A set gives one
 result set in every case, and result sets return in the order the sets were
 closed, so the host can match them without counting survivors.
 
-Clock and reset
-===============
+Outline and pins
+================
 
-``clk`` is the only clock. The macro's own insertion delay is at most 595 ps
-from the ``clk`` pin, and the Liberty models include it, so the chip balances
-its tree against the latency that the models give. ``clk`` must run while
-``rst_n`` is low.
+The outline is 460.944 x 231.12 um, which is 8,536 sites of 0.054 um by 856
+rows of 0.27 um, so the macro lands on the row grid in any of the orientations
+below. Every signal pin is on the south edge, on M5, 0.24 um deep. The
+``s_axis`` group stands below the particle banks and the ``m_axis`` group below
+the result banks, so neither stream crosses the strip. The scan pins are
+spread along the whole edge.
 
-``rst_n`` is active low and may be driven asynchronously, because the macro
-synchronises it. Its minimum width and the port behaviour around it are in
-the interface specification (Reset at the ports). Engines that share a reset
-net can leave reset one cycle apart, which does not matter, because they work
-independently.
+.. list-table:: Signal pins on the south edge, west to east (run r2)
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Pins
+     - Count
+     - x (um)
+   * - ``scan_in``
+     - 36
+     - 7.584 to 438.528, spread
+   * - ``rst_n``, ``scan_en``
+     - 2
+     - 62.304 and 66.864
+   * - ``scan_out``
+     - 36
+     - 71.424 to 454.656, spread
+   * - ``s_axis_tdata``, ``_tuser``, ``_tlast``, ``_tvalid``, ``_tready``
+     - 68
+     - 147.024 to 185.616, at 0.576 um
+   * - ``clk``
+     - 1
+     - 245.088
+   * - ``m_axis_tdata``, ``_tlast``, ``_tvalid``, ``_tready``
+     - 67
+     - 310.464 to 383.328, at 1.104 um
+
+The order and place of every stream pin are in ``doc/cse_pin_order.csv``,
+which follows the neighbours' pin order and was written at RTL freeze. The
+supply pins are the M9 straps (Power).
+
+Placing the four engines
+------------------------
+
+Both streams face the node's logic when the macro's south edge does. The
+orientations that keep the pins on M5 and the M9 straps vertical are R0, MX,
+MY and R180. Each of them puts the south edge either south or north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - The node's logic lies
+     - Orientation
+     - Stream pins along the edge
+   * - south of the engine
+     - R0
+     - west to east as in the pin-order file
+   * - south of the engine
+     - MY
+     - reversed
+   * - north of the engine
+     - MX
+     - west to east as in the pin-order file
+   * - north of the engine
+     - R180
+     - reversed
+
+For example, with the node's logic in a band across the middle of the chip,
+the two engines above the band are placed R0 and the two below it MX, and all
+four present the file's pin order to the band. We have not built or checked
+the macro rotated by 90 degrees, which would turn the M5 pins and the M9
+straps across their preferred direction, so an engine beside the logic has
+no orientation that faces it.
+
+Clock
+=====
+
+``clk`` is the only clock. It enters at x = 245.088 um on the south edge, and
+the top's tree runs as a trunk along the strip with a branch up each outer
+vertical channel to the tiles' own trees. ``clk`` must run while ``rst_n`` is
+low.
+
+.. list-table:: Clock arrival from the ``clk`` pin
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean arrival at the port registers, the reference of the port budgets
+     - *(figure from the release run)*
+     - *(figure from the release run)*
+     - *(figure from the release run)*
+   * - Latest arrival at a port register
+     - *(figure from the release run)*
+     - *(figure from the release run)*
+     - *(figure from the release run)*
+   * - Insertion, latest register or SRAM clock pin of both levels
+     - 420.9 ps (r2, flat timing)
+     - *(figure from the release run)*
+     - *(figure from the release run)*
+   * - Skew over every register of both levels
+     - 70.9 ps (r2, flat timing)
+     - *(figure from the release run)*
+     - *(figure from the release run)*
+
+Sign-off of r2 measured 346.9 ps of clock latency and 40.6 ps of skew over
+the top's own registers, and 17.8 ps of skew between the port registers. The
+limits are 595 ps of insertion and 100 ps of skew across the block.
+
+The Liberty views contain the whole tree. They are written with the routed
+tree and its extracted parasitics, with no source latency, so every arc counts
+from the ``clk`` pin and already holds the insertion. The ``clk`` pin also
+carries ``min_clock_tree_path`` and ``max_clock_tree_path`` values, which the
+chip's clock tree can balance against. The chip adds its own source latency,
+uncertainty and on-chip variation.
 
 Port timing
 ===========
 
-The stream budgets count from the mean arrival of ``clk`` at the macro's port
-registers, not from its ``clk`` pin. The Liberty arcs count from the pin, with
-the insertion included, and the chip times the macro with them.
+The port budgets of the constraints count from the mean arrival of ``clk`` at
+the macro's port registers (``at_mean_arrival`` in ``constraints/cse.sdc``),
+not from the ``clk`` pin. A 400 ps input budget therefore lets the data reach
+the pin up to 400 ps after the clock edge reaches those registers, which is
+about 400 ps plus the mean arrival after the edge at ``clk``. The Liberty's
+check arcs give the exact requirement at each pin, so the chip times the
+macro with them and needs the budgets only for its own planning.
 
 .. list-table:: Port budgets in ``func`` (889 ps)
    :header-rows: 1
@@ -93,34 +180,234 @@ the insertion included, and the chip times the macro with them.
    * - ``m_axis_tready``
      - 355 ps
      - input delay
-   * - other ports
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 400 ps
      - input or output delay
 
-The macro is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF
-on each output. In ``shift`` every port has 20% of the 5.0 ns period.
+Every minimum is 0 ps. Sign-off times the macro with a ``BUFx4_ASAP7_75t_R``
+driving each input and 5 fF on each output. The Liberty views are written
+without the driver, because ``write_timing_model`` would add its delay to
+every arc, so their check arcs assume a sharp input edge. In ``shift`` every
+port has 20% of the 5.0 ns period.
+
+Reset
+=====
+
+``rst_n`` is active low and may be driven asynchronously, because the macro
+synchronises it in two flops and then spreads it from one register to the
+strip and all eight tiles. It must be low for at least two cycles with
+``clk`` running. The Liberty still has setup and hold arcs on ``rst_n``, into
+the first synchroniser flop, since the constraints give it the 400 ps input
+budget to keep that path bounded. A chip that drives ``rst_n`` from another
+clock can treat those arcs as a crossing into a synchroniser.
+
+Counting edges from the first that samples a change, the internal reset
+follows ``rst_n`` at the third edge in both directions. ``s_axis_tready`` and
+``m_axis_tvalid`` are low in every cycle of internal reset, so no transfer
+takes place, and everything in flight is lost. After release,
+``s_axis_tready`` is high in the first cycle after the internal reset ends,
+and a word offered in that cycle is accepted at the fourth edge. Engines that
+share a reset net can leave reset one cycle apart, which does not matter,
+because they work independently. The interface specification (Reset at the
+ports) gives the port behaviour edge by edge.
+
+Throughput
+==========
+
+Every grid point takes one particle a cycle, so the engine makes 64 pair
+evaluations a cycle while its input flows. The limit is the drain chain. Every
+set end puts a flag on the broadcast, and two flags must leave at least
+``FLAG_SPACING`` = 38 cycles apart, or the last result of each row would be
+overwritten. This gives the rule for the host.
+
+* Sets of 38 or more in-reach particles, in any mix and with configuration
+  words between them, never stall the input while ``m_axis_tready`` is high.
+  The bench measured 64.000 pairs a cycle on mixed sets of 38 to 1,000
+  particles (``+test=workload``, README).
+* A long run of shorter sets is taken at one set per 38 cycles, which is at
+  most 29.6 million sets a second at 1.125 GHz. Sets of 20 particles measured
+  34.5 pairs a cycle against 64 x 20 / 38 = 33.7, because the banks take the
+  first sets ahead of the broadcast (``runs/02-throughput-mixed-sets.rst``).
+
+Each set returns 32 beats, so at the shortest spacing the receiver must take
+32 beats in every 38 cycles to keep ``m_axis_tready`` from stalling the input.
+A pass over N particles holds the broadcast for N cycles plus its
+configuration and flag words, and the first particle reaches the last tile's
+accumulator 17 cycles after its bank read.
 
 Scan
 ====
 
-The macro is full scan with 36 chains, and every chain has its own
-``scan_in`` and ``scan_out`` bit. The specification (Modes and test) maps the
-chains to the tiles and the strip. ``scan_en`` high selects shift at up to
-200 MHz, and ``scan_en`` must be low in functional operation. The clock gates of the grid
-points open while ``scan_en`` is high. The chain lengths are given with the
-netlist.
+The macro is full scan with 36 chains, each with its own ``scan_in`` and
+``scan_out`` bit. Tile t = 4 x row + column owns chains 4t to 4t + 3, and the
+strip owns chains 32 to 35. ``clk`` is also the shift clock, and every point's
+clock gates open while ``scan_en`` is high.
 
-Supply
-======
+.. list-table:: Chains (runs p6 and r2)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Chains
+     - Pins
+     - Flops per chain
+   * - 0 to 31, four per tile
+     - ``scan_in[0:31]``, ``scan_out[0:31]``
+     - 832
+   * - 32 to 35, strip
+     - ``scan_in[32:35]``, ``scan_out[32:35]``
+     - 735 to 736
+
+Shift runs at up to 200 MHz (5.0 ns), with 1.0 ns for each port outside the
+macro and minimum delays of 0 ps. Sign-off holds ``scan_en`` constant in each
+mode (low in ``func``, high in ``shift``), so its own transitions are timed
+only in the flow, which allows them four functional periods (3.56 ns). The
+test program should therefore change ``scan_en`` at least one shift period
+before the next edge of ``clk``.
+
+The chains are stitched in the layout and the RTL ties ``scan_out`` low, so
+a chip-level scan insertion must work from the netlist or from this table,
+not from the RTL. It must connect all 36 ``scan_in`` and ``scan_out`` pins to
+its own chains or compressor, drive ``scan_en`` from its test controller and
+shift through ``clk``. The macro has no test clock, test reset or wrapper
+chain of its own.
+
+Power
+=====
 
 The macro has one supply, ``VDD``, and its ground, ``VSS``. Their pins are the
-stripes of the macro's M8 and M9 mesh, and the chip's grid connects to them
-there. Signals stay on M1 to M7. The macro's static drop limit is 3% of the
-supply, 0.5% in the tile and 2.5% at the top, measured from those pins with
-the feed points that its sign-off configuration states. The drop on the
-chip's grid comes on top of that, so the chip should feed the mesh at those
-points or more densely. Each SRAM is counted at 6 mW, and the tile's power
-comes from the workload run.
+M9 straps of the macro's mesh, 2 um wide and every 7.2 um for each rail, with
+M8 straps of the same pitch below them (r2). Signals stay on M1 to M7.
+
+The static drop limit is 3% per rail, shared as 0.5% in the tile and 2.5% at
+the top, because the drops of the two levels add. Sign-off measured 0.44% in
+the tile (p6) and 0.91% on ``VDD`` and 1.04% on ``VSS`` at the top (r2), with
+each SRAM counted at 6 mW. The top's figures hold only for supplies fed from
+bumps at the points that ``scripts/power_sources.tcl`` derives and
+``signoff/cse.toml`` states. They are 16 um pads, in rows 28.89 um apart that
+take turns between the rails, 40 pads per rail. The drop in the chip's own
+grid, package and bumps comes on top of the 3%.
+
+.. list-table:: Bump centres in the macro's own coordinates (R0)
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Rail
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 21.6 + 43.2 k, k = 0 to 9
+     - 14.445, 72.225, 130.005, 187.785
+   * - ``VSS``
+     - 43.2 k, k = 1 to 10
+     - 43.335, 101.115, 158.895, 216.675
+
+The bumps move with the orientation. Under MX, for example, the ``VDD`` rows
+land where R0 has its ``VSS`` rows, so a chip with one fixed bump array needs
+the drop run again with its own map.
+
+.. list-table:: Power on the workload (``+test=workload``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - ``cse``, one engine
+     - *(figure from the release run)*
+     - 182.7 mW (r2)
+     - *(figure from the release run)*
+   * - ``cse_tile``, one tile
+     - *(figure from the release run)*
+     - 16.76 mW (p6)
+     - *(figure from the release run)*
+
+The abstract obstructs M1 to M9 from x = 0.133 to 460.217 um and from
+y = 0 to 230.009 um (r2), so the chip routes nothing across the macro and
+reaches its supply only through the M9 pins from above.
+
+What the views leave out
+========================
+
+* The SRAMs have only typical Liberty models, which the SS and FF timing
+  reads with a 10% derate, so every figure on a path through an SRAM is an
+  estimate.
+* The block's Liberty is written with the tile's Liberty standing in for each
+  tile, so the block view's arcs into and out of a tile (the scan pins of
+  chains 0 to 31) rest on an abstract and are estimates. The tile view's
+  checks are scalars at a sharp edge, while the long routes to the upper
+  tiles' ``scan_in`` pins arrive with a slow edge, so the block view is
+  optimistic at SS on those ports.
+* A Liberty delay arc holds one table for each transition, and
+  ``write_timing_model`` fills it from the late analysis. At FF the view's
+  earliest clock-to-output is therefore later than the block's own, and the
+  view is optimistic for hold at the outputs.
+* ``make handoff-accuracy`` measures the block view against flat timing of
+  both netlists at every port, as the slack from the view less the flat
+  slack. It gives *(figure from the release run)* at SS setup and *(figure
+  from the release run)* at FF hold.
+* The Liberty views hold the ``func`` mode only, with scalar check arcs at a
+  sharp input edge, and no power or leakage. ``shift`` is timed from the
+  netlist, the SPEF and the mode's SDC.
+* The SPEF of each corner comes from one extraction. The rules hold a single
+  process corner, as in sign-off, so the SS, TT and FF files are the same.
+* Each LEF is an abstract. It obstructs every layer that its level uses (M1
+  to M9 for the block, M1 to M6 for the tile) and has no antenna figures.
+* The netlist holds the SRAMs as black boxes and leaves out the physical-only
+  cells (taps and fillers).
+* The SDC files of both levels read ``/opt/signoff/sdc.tcl`` for
+  ``at_mean_arrival``, which picks the reference register from the loaded
+  design, so they need the routed netlist and its parasitics. Several
+  registers lie within a few ps of the mean arrival, and another tool or
+  another reading of the parasitics can pick a different one of them.
+
+Hand-off files
+==============
+
+``make handoff`` writes the views of both levels from their routed databases
+into ``build/handoff`` (``HANDOFF_OUT`` moves it). It never builds a routed
+database and stops when one is missing. Each step is stamped by the content of
+its inputs, so a second run redoes only what changed. The Liberty and LEF are
+written by ``flow/cse_tile/write_views.tcl`` and ``flow/cse/write_views.tcl``
+with each corner in an OpenROAD session of its own, because with several
+corners loaded the fast view would get the slow clock-to-output. The
+``derate_views.tcl`` of each level then adds the 5% derates of the level's
+SDC to the setup and hold arcs, which ``write_timing_model`` leaves out. The
+block is written on the tile's derated views.
+
+.. list-table:: Files of each level (LEVEL is ``cse`` or ``cse_tile``)
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Content
+   * - ``LEVEL/LEVEL.gds``
+     - layout, a copy of ``6_final.gds`` (the block's has the tile merged)
+   * - ``LEVEL/LEVEL.lef``
+     - abstract, written in the SS session
+   * - ``LEVEL/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views with derated check arcs
+   * - ``LEVEL/LEVEL.v``
+     - routed gate-level netlist, a copy of ``6_final.v``
+   * - ``LEVEL/LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics from ``extract_parasitics`` with ``rcx_patterns.rules``
+   * - ``LEVEL/LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode, read as sign-off reads them
+   * - ``LEVEL/constraints/``
+     - the level's SDC sources, which the mode files read
+   * - ``cse/cse_pin_order.csv``
+     - stream pin order
+   * - ``model/cse_model.py``, ``model/exp_table.py``
+     - bit-exact reference model and its table generator (Python 3)
+   * - ``MANIFEST.csv``
+     - size and sha256 of every file, the commit, and the database each
+       level came from
+
+A mode file sets ``SIGNOFF_MODE`` and ``::clock_tree_built`` and sources the
+level's constraints in the order of ``signoff/LEVEL.toml``. A tool reads it
+with ``read_sdc`` after the netlist and the SPEF, because the port budgets
+count from the propagated clock. The whole hand-off takes *(figure from the
+release run)* on two sessions at a time.
 
 Rebuilding
 ==========
@@ -128,6 +415,5 @@ Rebuilding
 The repository builds from its own checkout with the installed tools:
 OpenROAD-flow-scripts with its ASAP7 platform (``FLOW_HOME``) and the
 ``signoff`` command. ``make signoff`` rebuilds every level from a clean
-checkout to GDS, writes the hand-off views and runs sign-off with the
-project's own checks. It takes hours. Build results go to ``build/``, which
-make creates.
+checkout to GDS and runs sign-off with the project's own checks. It takes
+hours. Build results go to ``build/``, which make creates.
