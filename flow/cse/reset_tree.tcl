@@ -1,12 +1,12 @@
 # Reset and scan enable trees to the tiles
 # Left to repair, each of rst_n and scan_en reached the tiles through a few buffers strung
 # along the strip, and the upper tiles saw edges of up to 220 ps. Each net instead gets an
-# H-tree of its own: a root in the middle channel, halfway up the lower row, four branch
-# buffers where the two outer channels meet the strip and the channel between the rows,
-# and a pin buffer just below every tile pin. Every pin is three buffers from its source,
-# the root is equally far from each branch and each branch serves its two neighbouring
-# pins, so the arrivals stay close and the edge at the pin is short. The tree nets are
-# kept out of later repair.
+# H-tree of its own: a root at the top of the strip in the middle, a side buffer halfway up
+# each of the two outer channels, a branch buffer at each end of those channels, and a pin
+# buffer just below every tile pin. Every pin is four buffers from its source, each level
+# is equally far from the ones it drives, and only the root net crosses the strip, so the
+# arrivals stay close and the edge at the pin is short. The tree nets are kept out of
+# later repair.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,7 +47,8 @@ set center_x [expr {([lindex $branch_x 0] + [lindex $branch_x end]) / 2}]
 set pin_offset_x [expr {4 * $dbu}]
 set pin_offset_y [expr {1 * $dbu}]
 set branch_offset_y [expr {3 * $dbu}]
-set root_y [expr {($lower_bottom + $upper_bottom) / 2}]
+set root_y [expr {$lower_bottom - $branch_offset_y}]
+set side_y [expr {($lower_bottom + $upper_bottom) / 2}]
 
 proc tree_buffer {name cell x y input_net} {
   set block [ord::get_db_block]
@@ -146,9 +147,10 @@ foreach pin {rst_n scan_en} {
   }
   set source_name [$source getName]
 
-  # Root, branches and pin buffers
+  # Root, sides, branches and pin buffers
   set root_net [tree_buffer ${pin}_tile_root BUFx16f_ASAP7_75t_L $center_x $root_y $source]
   foreach x $branch_x side {west east} {
+    set side_net [tree_buffer ${pin}_tile_side_$side BUFx12f_ASAP7_75t_L $x $side_y $root_net]
     set columns {0 1}
     if {$side eq "east"} {
       set columns {2 3}
@@ -156,7 +158,7 @@ foreach pin {rst_n scan_en} {
     foreach row {lower upper} {
       set row_bottom [[[lindex [set ${row}_row] 0] getBBox] yMin]
       set branch_net [tree_buffer ${pin}_tile_branch_${row}_$side BUFx12f_ASAP7_75t_L $x \
-                        [expr {$row_bottom - $branch_offset_y}] $root_net]
+                        [expr {$row_bottom - $branch_offset_y}] $side_net]
       foreach column $columns {
         set tile [lindex [set ${row}_row] $column]
         set iterm [$tile findITerm $pin]
@@ -167,7 +169,7 @@ foreach pin {rst_n scan_en} {
       }
     }
   }
-  utl::info FLW 973 "$pin: tree from $source_name to the 8 tile pins, 13 buffers"
+  utl::info FLW 973 "$pin: tree from $source_name to the 8 tile pins, 15 buffers"
 }
 
 foreach net $::tile_tree_nets {
