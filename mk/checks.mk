@@ -13,6 +13,7 @@ CHECKS_TILE_ODB ?= $(call newest_placed,$(CHECKS_TILE_BASE))
 CHECKS_TOP_ODB ?= $(call newest_placed,$(CHECKS_TOP_BASE))
 
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift_sim.py
+SCAN_SHIFT_OUT ?= $(CHECKS_OUT)/scan_shift
 LATENCY = $(PYTHON) scripts/latency.py
 VT_MIX = $(PYTHON) scripts/vt_mix.py
 WRITE_DEF = openroad -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl
@@ -20,26 +21,40 @@ WRITE_DEF = openroad -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_def.tc
 .PHONY: scan-shift-tile scan-shift-top scan-shift-bad-case latency latency-bad-case \
         vt-mix-tile vt-mix-top vt-mix-bad-case
 
-# Scan shift through every chain of the placed netlists
+# Scan shift through every chain of the whole netlists
+# Each level reads its newest netlist: 6_final.v after a whole build, else the placed database,
+# which in CI is the tile's 3_3_place_gp.odb. The top's run puts the tile's netlist in every tile.
+newest_netlist = $(firstword $(shell ls -t $(wildcard $(1)/6_final.v $(1)/3_place.odb $(1)/3_3_place_gp.odb) 2> /dev/null))
+SCAN_SHIFT_TILE ?= $(call newest_netlist,$(CHECKS_TILE_BASE))
+SCAN_SHIFT_TOP ?= $(call newest_netlist,$(CHECKS_TOP_BASE))
+SCAN_SHIFT_TOP_ARGS = --level top --design "$(SCAN_SHIFT_TOP)" --chains $(CHECKS_TOP_CHAINS) \
+                      --tile "$(SCAN_SHIFT_TILE)" --tile-chains $(CHECKS_TILE_CHAINS)
+
 scan-shift-tile: | $(BUILD)
-	$(SCAN_SHIFT) --level tile --odb "$(CHECKS_TILE_ODB)" --chains $(CHECKS_TILE_CHAINS) --out $(CHECKS_OUT)/scan_shift/tile
+	$(SCAN_SHIFT) --level tile --design "$(SCAN_SHIFT_TILE)" --chains $(CHECKS_TILE_CHAINS) --out $(SCAN_SHIFT_OUT)/tile
 
 scan-shift-top: | $(BUILD)
-	$(SCAN_SHIFT) --level top --odb "$(CHECKS_TOP_ODB)" --chains $(CHECKS_TOP_CHAINS) --out $(CHECKS_OUT)/scan_shift/top
+	$(SCAN_SHIFT) $(SCAN_SHIFT_TOP_ARGS) --out $(SCAN_SHIFT_OUT)/top
 
-# One copy of the top's netlist has a chain link tied low, the other has the links of two chains swapped
+# Each bad case plants the faults of tests/cases/scan_shift_$(1).txt in the top's netlist, and the
+# check must fail with a line that matches $(2)
+scan_shift_comma := ,
+define scan_shift_bad_case
+	@if $(SCAN_SHIFT) $(SCAN_SHIFT_TOP_ARGS) --fault tests/cases/scan_shift_$(1).txt --out $(SCAN_SHIFT_OUT)/top-$(1) \
+	    > $(SCAN_SHIFT_OUT)/bad_case_$(1).log 2>&1; then \
+	  cat $(SCAN_SHIFT_OUT)/bad_case_$(1).log; echo "FAIL  the scan shift simulation passed its bad case $(1)"; exit 1; \
+	fi
+	@cat $(SCAN_SHIFT_OUT)/bad_case_$(1).log
+	@grep -q "$(2)" $(SCAN_SHIFT_OUT)/bad_case_$(1).log || \
+	  { echo "FAIL  the scan shift simulation failed its bad case $(1) without the expected line"; exit 1; }
+	@echo "PASS  the scan shift simulation failed its bad case $(1)"
+endef
+
 scan-shift-bad-case: | $(BUILD)
-	@mkdir -p $(CHECKS_OUT)
-	@for fault in cut swap; do \
-	  log=$(CHECKS_OUT)/scan_shift_$$fault.log; \
-	  if $(SCAN_SHIFT) --level top --odb "$(CHECKS_TOP_ODB)" --chains $(CHECKS_TOP_CHAINS) \
-	      --out $(CHECKS_OUT)/scan_shift/top-$$fault --fault $$fault > $$log 2>&1; then \
-	    cat $$log; echo "FAIL  the scan shift simulation passed its bad case $$fault"; exit 1; \
-	  fi; \
-	  cat $$log; \
-	  grep -q "^SCAN SHIFT FAIL top: .*fault: " $$log || exit 1; \
-	  echo "PASS  the scan shift simulation failed its bad case $$fault"; \
-	done
+	@mkdir -p $(SCAN_SHIFT_OUT)
+	$(call scan_shift_bad_case,cut,^SCAN SHIFT FAIL top: 2 of 36 chains failed (5$(scan_shift_comma) 32))
+	$(call scan_shift_bad_case,swap,^SCAN SHIFT FAIL top: 2 of 36 chains failed (32$(scan_shift_comma) 33))
+	$(call scan_shift_bad_case,short,^SCAN SHIFT FAIL top: 1 net with more than one driver$(scan_shift_comma) first cse_tile_u_tile_r1c1\.)
 
 # Particle latency on the RTL
 latency: | $(BUILD)
