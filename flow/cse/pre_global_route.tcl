@@ -10,6 +10,6 @@ foreach net [[ord::get_db_block] getNets] {
     incr tree_nets
   }
 }
-if {$tree_nets != 30} {
-  utl::error FLW 974 "Found $tree_nets reset and scan enable tree nets, expected 30"
+if {$tree_nets != 34} {
+  utl::error FLW 974 "Found $tree_nets reset and scan enable tree nets, expected 34"
 }

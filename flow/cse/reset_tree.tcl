@@ -1,10 +1,10 @@
 # Reset and scan enable trees to the tiles
 # Left to repair, each of rst_n and scan_en reached the tiles through a few buffers strung
 # along the strip, and the upper tiles saw edges of up to 220 ps. Each net instead gets an
-# H-tree of its own: a root at the top of the strip in the middle, a side buffer halfway up
-# each of the two outer channels, a branch buffer at each end of those channels, and a pin
-# buffer just below every tile pin. Every pin is four buffers from its source, each level
-# is equally far from the ones it drives, and only the root net crosses the strip, so the
+# H-tree of its own: a root at the top of the strip in the middle, a repeater halfway to
+# each side, a side buffer halfway up each of the two outer channels, a branch buffer at
+# each end of those channels, and a pin buffer just below every tile pin. Every pin is five
+# buffers from its source and each level is equally far from the ones it drives, so the
 # arrivals stay close and the edge at the pin is short. The tree nets are kept out of
 # later repair.
 set block [ord::get_db_block]
@@ -147,10 +147,43 @@ foreach pin {rst_n scan_en} {
   }
   set source_name [$source getName]
 
-  # Root, sides, branches and pin buffers
+  # The register behind the source moves next to the root
+  # Left where placement put it, at the west end of the strip, the reset register's net
+  # took 90 ps to reach the root. The inverters and buffers between its output and the
+  # source move with it.
+  set moved {}
+  set net $source
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set moved {}
+      break
+    }
+    lappend moved $driver
+    set master [[$driver getMaster] getName]
+    if {![string match INV* $master] && ![string match BUF* $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  foreach inst $moved {
+    $inst setLocation [expr {$center_x - 4 * $dbu}] [expr {$root_y - 2 * $dbu}]
+    $inst setPlacementStatus PLACED
+  }
+
+  # Root, halfway repeaters, sides, branches and pin buffers
+  # The halfway repeaters split the root net, which would otherwise carry about 400 um of
+  # wire to the two sides.
   set root_net [tree_buffer ${pin}_tile_root BUFx16f_ASAP7_75t_L $center_x $root_y $source]
   foreach x $branch_x side {west east} {
-    set side_net [tree_buffer ${pin}_tile_side_$side BUFx12f_ASAP7_75t_L $x $side_y $root_net]
+    set half_net [tree_buffer ${pin}_tile_half_$side BUFx12f_ASAP7_75t_L [expr {($center_x + $x) / 2}] \
+                    $root_y $root_net]
+    set side_net [tree_buffer ${pin}_tile_side_$side BUFx12f_ASAP7_75t_L $x $side_y $half_net]
     set columns {0 1}
     if {$side eq "east"} {
       set columns {2 3}
@@ -169,7 +202,7 @@ foreach pin {rst_n scan_en} {
       }
     }
   }
-  utl::info FLW 973 "$pin: tree from $source_name to the 8 tile pins, 15 buffers"
+  utl::info FLW 973 "$pin: tree from $source_name to the 8 tile pins, 17 buffers, [llength $moved] driving cells moved"
 }
 
 foreach net $::tile_tree_nets {
