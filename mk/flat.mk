@@ -1,7 +1,7 @@
 # Flat timing across the tile instances, and the accuracy of the tile's timing view
 
-FLAT_OUT := $(BUILD)/checks/flat_timing
-MODEL_OUT := $(BUILD)/checks/model_accuracy
+FLAT_OUT ?= $(BUILD)/checks/flat_timing
+MODEL_OUT ?= $(BUILD)/checks/model_accuracy
 FLAT_JOBS ?= 4
 STA ?= sta
 
@@ -117,6 +117,6 @@ model-accuracy-bad-case: | $(BUILD)
 	  cat $(MODEL_OUT)/bad_case.log; echo "FAIL  model accuracy passed its bad case"; exit 1; \
 	fi
 	@cat $(MODEL_OUT)/bad_case.log
-	@grep -q "^FAIL  setup ss func: worst difference -[0-9.]* ps at u_tile_r0c[012]/" $(MODEL_OUT)/bad_case.log
+	@grep -q "^FAIL  setup ss func: worst difference -[0-9.]* ps on u_tile_r0c1/" $(MODEL_OUT)/bad_case.log
 	@grep -q "^MODEL ACCURACY FAIL " $(MODEL_OUT)/bad_case.log
 	@echo "PASS  model accuracy failed its bad case"

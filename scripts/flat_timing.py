@@ -26,7 +26,9 @@ LINES = {
                             rf"(?:none|min {NUMBER} max {NUMBER} mean {NUMBER})$"),
     "sram": re.compile(rf"^clock sram (\d+) unclocked (\d+) (?:none|min {NUMBER} max {NUMBER} mean {NUMBER})$"),
     "insertion": re.compile(rf"^clock insertion {NUMBER} pin (\S+)$"),
-    "pin": re.compile(rf"^pin (u_tile_r\dc\d/\S+) (input|output) (?:none|{NUMBER})$"),
+    "path": re.compile(rf"^path (neighbour|feedthrough|strip_to_tile|tile_to_strip|rst_n|scan_en) (\S+) (\S+) "
+                       rf"(?:none|{NUMBER} start (\S+) end (\S+))$"),
+    "slew": re.compile(rf"^slew (u_tile_r\dc\d/\S+) rise {NUMBER} fall {NUMBER}$"),
     "end": re.compile(r"^end$"),
 }
 
@@ -57,7 +59,7 @@ def read_session(path):
     """Figures of one sta session; every line must be understood and the file must be complete."""
     if not path.is_file():
         raise CheckError(f"{path} is missing: the sta session did not finish")
-    session = {"path": path, "annotation": {}, "classes": {}, "registers": {}, "pins": 0, "inputs": []}
+    session = {"path": path, "annotation": {}, "classes": {}, "registers": {}, "pairs": 0, "inputs": []}
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise CheckError(f"{path} does not end with 'end': the sta session stopped early")
@@ -84,8 +86,8 @@ def read_session(path):
             session["sram"] = spread(match.groups())
         elif kind == "insertion":
             session["insertion"] = (float(match.group(1)), match.group(2))
-        elif kind == "pin":
-            session["pins"] += 1
+        elif kind == "path":
+            session["pairs"] += 1
         elif kind == "tiles":
             session["tiles"] = tuple(match.group(1).split())
         elif kind == "input":
@@ -105,8 +107,8 @@ def read_session(path):
     missing = [name for name in CLASSES if name not in session["classes"]]
     if missing:
         raise CheckError(f"{path} has no slack line for {', '.join(missing)}")
-    if session["pins"] == 0:
-        raise CheckError(f"{path} has no tile pin lines")
+    if session["pairs"] == 0:
+        raise CheckError(f"{path} has no tile pin pair lines")
     return session
 
 

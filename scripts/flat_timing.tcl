@@ -340,66 +340,237 @@ if {$insertion eq ""} {
 }
 puts $out [format "clock insertion %.2f pin %s" $insertion $insertion_pin]
 
-# Slack through every tile pin, for the tile model check
-# Only paths between registers count here. The port budgets count from a mean clock arrival
-# that takes in the tiles' registers in this run but not behind the tile views, so port paths
-# would differ by that alone.
-set_false_path -from [all_inputs -no_clocks]
-set_false_path -to [all_outputs]
-
-# The worst path through a pin of a tile is the worst of the leaf loads that the pin reaches,
-# inside the tile for an input and outside it for an output.
-foreach tile $tiles {
-    foreach pin [get_pins -of_objects [get_cells $tile]] {
-        set port [$pin port_name]
-        if {$port eq "clk"} {
-            continue
-        }
-        set direction [get_property $pin direction]
-        set loads {}
-        if {$direction eq "input" && [set net [[$pin term] net]] ne "NULL"} {
-            set iterator [$net pin_iterator]
-            while {[$iterator has_next]} {
-                set other [$iterator next]
-                if {[$other is_leaf] && [$other is_load]} {
-                    lappend loads $other
+# Tile pin pairs, for the tile model check
+# Every pair is a tile pin and the pin at the other end of its top-level net: the receiving
+# tile's input, the strip cell that drives or loads it, or the top's driver of rst_n and
+# scan_en. Nets on a port and nets tied off at the top are left out. The view run builds
+# the same list from the same top netlist.
+proc tile_pairs {tiles} {
+    set pairs {}
+    foreach tile $tiles {
+        foreach pin [get_pins -of_objects [get_cells $tile]] {
+            set port [$pin port_name]
+            set net [$pin net]
+            if {$port eq "clk" || $net eq "NULL" || [llength [get_ports -quiet -of_objects $net]]} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set others [lsearch -all -inline -not -exact [get_pins -of_objects $net] $pin]
+            if {[get_property $pin direction] eq "output"} {
+                foreach other $others {
+                    if {[get_property $other direction] ne "input"} {
+                        error "tile pairs: $name and [get_full_name $other] both drive [get_full_name $net]"
+                    }
+                    set owner [get_full_name [$other instance]]
+                    if {$owner eq $tile} {
+                        error "tile pairs: $name drives $tile again"
+                    } elseif {$owner ni $tiles} {
+                        set section tile_to_strip
+                    } elseif {[string match ft_* $port] || [string match ft_* [$other port_name]]} {
+                        set section feedthrough
+                    } else {
+                        set section neighbour
+                    }
+                    lappend pairs [list $section $pin $other]
+                }
+                continue
+            }
+            set drivers {}
+            foreach other $others {
+                if {[get_property $other direction] ne "input"} {
+                    lappend drivers $other
                 }
             }
-            $iterator finish
-        } elseif {$direction eq "output" && [set net [$pin net]] ne "NULL"} {
-            set iterator [$net pin_iterator]
-            while {[$iterator has_next]} {
-                set other [$iterator next]
-                if {$other ne $pin && [$other is_hierarchical] && [get_full_name [$other instance]] eq $tile} {
-                    error "flat timing: $tile/$port drives $tile again"
-                }
+            if {[llength $drivers] != 1} {
+                error "tile pairs: $name sits on [get_full_name $net] with [llength $drivers] drivers"
             }
-            $iterator finish
-            set iterator [$net connected_pin_iterator]
-            while {[$iterator has_next]} {
-                set other [$iterator next]
-                if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])
-                    && ![string match $tile/* [get_full_name $other]]} {
-                    lappend loads $other
-                }
+            set driver [lindex $drivers 0]
+            if {[get_full_name [$driver instance]] in $tiles
+                || [string match TIE* [get_property [$driver instance] ref_name]]} {
+                continue
             }
-            $iterator finish
-        }
-
-        set slack ""
-        foreach load $loads {
-            set value [get_property $load slack_$side]
-            if {[string is double -strict $value] && abs($value) < 1e6 && ($slack eq "" || $value < $slack)} {
-                set slack $value
-            }
-        }
-        if {$slack eq ""} {
-            puts $out "pin $tile/$port $direction none"
-        } else {
-            puts $out [format "pin %s/%s %s %.2f" $tile $port $direction $slack]
+            set section [expr {$port in {rst_n scan_en} ? $port : "strip_to_tile"}]
+            lappend pairs [list $section $driver $pin]
         }
     }
+    return $pairs
 }
+
+# Leaf pins that stand for a pin: the pin itself, or the loads inside the tile of an input
+proc leaf_loads {pin} {
+    if {[$pin is_leaf]} {
+        return [list $pin]
+    }
+    set loads {}
+    set iterator [[[$pin term] net] pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[$other is_leaf] && [$other is_load]} {
+            lappend loads $other
+        }
+    }
+    $iterator finish
+    return $loads
+}
+
+# Every pin that the given pins reach over any timing arc, or nothing past the limit
+proc fanout_cone {pins limit} {
+    set seen [dict create]
+    set queue $pins
+    while {[llength $queue]} {
+        set pin [lindex $queue end]
+        set queue [lreplace $queue end end]
+        if {[dict exists $seen $pin]} {
+            continue
+        }
+        dict set seen $pin 1
+        if {[dict size $seen] > $limit} {
+            return {}
+        }
+        foreach vertex [$pin vertices] {
+            set edges [$vertex out_edge_iterator]
+            while {[$edges has_next]} {
+                lappend queue [[$edges next] to_pin]
+            }
+            $edges finish
+        }
+    }
+    return [dict keys $seen]
+}
+
+proc worst_end {ends} {
+    set worst ""
+    foreach path_end $ends {
+        if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+            set worst $path_end
+        }
+    }
+    return $worst
+}
+
+proc write_path {out pair path_end {offset 0.0}} {
+    lassign $pair section from to
+    if {$path_end eq ""} {
+        puts $out "path $section [get_full_name $from] [get_full_name $to] none"
+        return
+    }
+    puts $out [format "path %s %s %s %.2f start %s end %s" $section [get_full_name $from] [get_full_name $to] \
+        [expr {[get_property $path_end slack] + $offset}] [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
+}
+
+proc write_slew {out pin} {
+    set rise 0.0
+    set fall 0.0
+    foreach load [leaf_loads $pin] {
+        set rise [expr {max($rise, [get_property $load slew_max_rise])}]
+        set fall [expr {max($fall, [get_property $load slew_max_fall])}]
+    }
+    puts $out [format "slew %s rise %.2f fall %.2f" [get_full_name $pin] $rise $fall]
+}
+
+set pairs [tile_pairs $tiles]
+if {![llength $pairs]} {
+    error "flat timing: no tile pin pairs found"
+}
+
+# Reset
+# rst_n reaches thousands of registers in a tile, so each tile pin gets its own search. A path
+# through the tile pin also passes the top's driver, since that is the net's only driver.
+foreach pair $pairs {
+    lassign $pair section from to
+    if {$section eq "rst_n"} {
+        write_path $out $pair [worst_end [find_timing_paths -through $to -path_delay $side]]
+        write_slew $out $to
+    }
+}
+
+# Register paths only from here, and scan_en
+# The port budgets count from a mean clock arrival that takes in the tiles' registers in this
+# run but not behind the tile views, so port paths would differ by that alone.
+set_false_path -from [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
+set_false_path -to [all_outputs]
+
+# Neighbour, feedthrough and strip pairs
+# One search per pin would take about a second each, so the far-end pins go into batches whose
+# fanout cones do not overlap. The worst path to each endpoint of a batch then belongs to the
+# one pin whose cone holds that endpoint, and the worst over its endpoints is the worst path
+# through the pin. The far-end pin's net has one driver, so each of these paths also passes
+# the pair's other pin.
+set batches {}
+foreach pair $pairs {
+    lassign $pair section from to
+    if {$section in {rst_n scan_en}} {
+        continue
+    }
+    set cone [fanout_cone [leaf_loads $to] 20000]
+    if {![llength $cone]} {
+        error "flat timing: the fanout of [get_full_name $to] is empty or too large to batch"
+    }
+    for {set index 0} {$index < [llength $batches]} {incr index} {
+        set clash 0
+        foreach pin $cone {
+            if {[dict exists $owner($index) $pin]} {
+                set clash 1
+                break
+            }
+        }
+        if {!$clash} {
+            break
+        }
+    }
+    if {$index == [llength $batches]} {
+        lappend batches {}
+        set owner($index) [dict create]
+    }
+    lset batches $index [concat [lindex $batches $index] [list $pair]]
+    foreach pin $cone {
+        dict set owner($index) $pin $pair
+    }
+}
+
+for {set index 0} {$index < [llength $batches]} {incr index} {
+    set batch [lindex $batches $index]
+    set ends [find_timing_paths -through [lmap pair $batch {lindex $pair 2}] -path_delay $side \
+                  -group_path_count 100000000 -endpoint_path_count 1]
+    set found [dict create]
+    foreach path_end $ends {
+        set end [get_property $path_end endpoint]
+        if {![dict exists $owner($index) $end]} {
+            error "flat timing: [get_full_name $end] ends a path of batch $index outside every cone"
+        }
+        dict lappend found [dict get $owner($index) $end] $path_end
+    }
+    foreach pair $batch {
+        write_path $out $pair [worst_end [expr {[dict exists $found $pair] ? [dict get $found $pair] : {}}]]
+    }
+}
+
+# Scan enable
+# In shift mode the scan flops' SE pins are released again, so that scan_en is timed to them as
+# it is inside the tile view. Its port budget counts from a mean clock arrival that the view run
+# measures over other registers, so its slack is given as if the port switched at the clock
+# source.
+if {$mode eq "shift"} {
+    foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+        unset_case_analysis [get_pins [get_full_name $flop]/SE]
+    }
+}
+foreach pair $pairs {
+    lassign $pair section from to
+    if {$section ne "scan_en"} {
+        continue
+    }
+    set path_end [worst_end [find_timing_paths -through $to -path_delay $side]]
+    set offset 0.0
+    if {$path_end ne ""} {
+        set launch [get_property [lindex [get_property $path_end points] 0] arrival]
+        set offset [expr {$side eq "max" ? $launch : -$launch}]
+    }
+    write_path $out $pair $path_end $offset
+    write_slew $out $to
+}
+puts "tile pin pairs: [llength $pairs], [llength $batches] batches"
 
 puts $out end
 close $out

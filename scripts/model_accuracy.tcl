@@ -1,4 +1,4 @@
-# Slack at every tile pin of cse, with the tile's Liberty view standing in for each instance
+# Paths through the tile pins of cse, with the tile's Liberty view standing in for each instance
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 
@@ -110,27 +110,129 @@ puts $out "annotation top unannotated $unannotated partial $partial"
 report_checks -path_delay $side -format full_clock_expanded -digits 2
 puts $out [format "slack %s all %.2f" $check [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
 
-# Slack at every tile pin
-# Only paths between registers count, as in the flat run, since the port budgets count from a
-# mean clock arrival that differs between the two runs. Each pin is a leaf pin of the view, so
-# its slack is that of the worst path through it. The view lists the supply pins as plain
-# inputs, which the netlist does not have.
-set_false_path -from [all_inputs -no_clocks]
-set_false_path -to [all_outputs]
-foreach tile $tiles {
-    foreach pin [get_pins -of_objects [get_cells $tile]] {
-        set port [$pin port_name]
-        if {$port in {clk VDD VSS}} {
-            continue
-        }
-        set slack [get_property $pin slack_$side]
-        if {![string is double -strict $slack] || abs($slack) > 1e6} {
-            puts $out "pin $tile/$port [get_property $pin direction] none"
-        } else {
-            puts $out [format "pin %s/%s %s %.2f" $tile $port [get_property $pin direction] $slack]
+# Tile pin pairs, as in the flat run
+proc tile_pairs {tiles} {
+    set pairs {}
+    foreach tile $tiles {
+        foreach pin [get_pins -of_objects [get_cells $tile]] {
+            set port [$pin port_name]
+            set net [$pin net]
+            if {$port eq "clk" || $net eq "NULL" || [llength [get_ports -quiet -of_objects $net]]} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set others [lsearch -all -inline -not -exact [get_pins -of_objects $net] $pin]
+            if {[get_property $pin direction] eq "output"} {
+                foreach other $others {
+                    if {[get_property $other direction] ne "input"} {
+                        error "tile pairs: $name and [get_full_name $other] both drive [get_full_name $net]"
+                    }
+                    set owner [get_full_name [$other instance]]
+                    if {$owner eq $tile} {
+                        error "tile pairs: $name drives $tile again"
+                    } elseif {$owner ni $tiles} {
+                        set section tile_to_strip
+                    } elseif {[string match ft_* $port] || [string match ft_* [$other port_name]]} {
+                        set section feedthrough
+                    } else {
+                        set section neighbour
+                    }
+                    lappend pairs [list $section $pin $other]
+                }
+                continue
+            }
+            set drivers {}
+            foreach other $others {
+                if {[get_property $other direction] ne "input"} {
+                    lappend drivers $other
+                }
+            }
+            if {[llength $drivers] != 1} {
+                error "tile pairs: $name sits on [get_full_name $net] with [llength $drivers] drivers"
+            }
+            set driver [lindex $drivers 0]
+            if {[get_full_name [$driver instance]] in $tiles
+                || [string match TIE* [get_property [$driver instance] ref_name]]} {
+                continue
+            }
+            set section [expr {$port in {rst_n scan_en} ? $port : "strip_to_tile"}]
+            lappend pairs [list $section $driver $pin]
         }
     }
+    return $pairs
 }
+
+proc worst_end {ends} {
+    set worst ""
+    foreach path_end $ends {
+        if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+            set worst $path_end
+        }
+    }
+    return $worst
+}
+
+proc write_path {out pair path_end {offset 0.0}} {
+    lassign $pair section from to
+    if {$path_end eq ""} {
+        puts $out "path $section [get_full_name $from] [get_full_name $to] none"
+        return
+    }
+    puts $out [format "path %s %s %s %.2f start %s end %s" $section [get_full_name $from] [get_full_name $to] \
+        [expr {[get_property $path_end slack] + $offset}] [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
+}
+
+proc write_slew {out pin} {
+    puts $out [format "slew %s rise %.2f fall %.2f" [get_full_name $pin] [get_property $pin slew_max_rise] \
+        [get_property $pin slew_max_fall]]
+}
+
+set pairs [tile_pairs $tiles]
+if {![llength $pairs]} {
+    error "model accuracy: no tile pin pairs found"
+}
+
+# Reset
+foreach pair $pairs {
+    lassign $pair section from to
+    if {$section eq "rst_n"} {
+        write_path $out $pair [worst_end [find_timing_paths -through $from -through $to -path_delay $side]]
+        write_slew $out $to
+    }
+}
+
+# Neighbour, feedthrough and strip pairs, register paths only as in the flat run
+set_false_path -from [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
+set_false_path -to [all_outputs]
+foreach pair $pairs {
+    lassign $pair section from to
+    if {$section ni {rst_n scan_en}} {
+        write_path $out $pair [worst_end [find_timing_paths -through $from -through $to -path_delay $side]]
+    }
+}
+
+# Scan enable, as in the flat run
+if {$mode eq "shift"} {
+    foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+        unset_case_analysis [get_pins [get_full_name $flop]/SE]
+    }
+}
+foreach pair $pairs {
+    lassign $pair section from to
+    if {$section ne "scan_en"} {
+        continue
+    }
+    set path_end [worst_end [find_timing_paths -through $from -through $to -path_delay $side]]
+    set offset 0.0
+    if {$path_end ne ""} {
+        set launch [get_property [lindex [get_property $path_end points] 0] arrival]
+        set offset [expr {$side eq "max" ? $launch : -$launch}]
+    }
+    write_path $out $pair $path_end $offset
+    write_slew $out $to
+}
+puts "tile pin pairs: [llength $pairs]"
 
 puts $out end
 close $out
