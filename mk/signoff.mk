@@ -21,7 +21,7 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform-config $(PLATF
 FLOORPLAN_PENDING = $(if $(wildcard signoff/pending),--pending signoff/pending)
 FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
 
-.PHONY: ci signoff lock floorplan-tile floorplan-top floorplan-bad-case ci-reset-sim ci-reset-sim-bad-case \
+.PHONY: ci signoff signoff-tile signoff-top signoff-checks lock floorplan-tile floorplan-top floorplan-bad-case ci-reset-sim ci-reset-sim-bad-case \
         ci-latency ci-latency-bad-case ci-vt-mix-bad-case ci-neighbour-routes-bad-case ci-pin-order-bad-case ci-scan-shift-tile ci-vt-mix-tile \
         ci-tile-function ci-top-function ci-tile-flow ci-tile-early ci-top-early ci-floorplan-tile ci-floorplan-bad-case
 
@@ -134,6 +134,10 @@ timed = start=$$(date +%s); $(1); step_status=$$?; \
   echo "$$(date -u +%FT%TZ) $(2) $$(( $$(date +%s) - start )) s status $$step_status" >> $(SIGNOFF_TIMES); \
   test $$step_status -eq 0
 
+# The three parts after the flow can also run on their own: the tile's sign-off once the
+# tile is built, and the top's sign-off beside the own checks once the top is.
+SIGNOFF_ARGS ?=
+
 signoff: | $(BUILD)
 	@echo "$$(date -u +%FT%TZ) make signoff at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
 	@$(call timed,$(MAKE) --no-print-directory cse_tile-final,cse_tile-final)
@@ -141,8 +145,22 @@ signoff: | $(BUILD)
 	@$(call timed,$(MAKE) --no-print-directory cse-final,cse-final)
 	@$(call timed,$(MAKE) --no-print-directory cse-views,cse-views)
 	@status=0; \
-	$(call timed,$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_JOBS),signoff-cse_tile) || status=1; \
-	$(call timed,$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_JOBS),signoff-cse) || status=1; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+signoff-tile: | $(BUILD)
+	@echo "$$(date -u +%FT%TZ) make signoff-tile at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
+	@$(call timed,$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),signoff-cse_tile)
+
+signoff-top: | $(BUILD)
+	@echo "$$(date -u +%FT%TZ) make signoff-top at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
+	@$(call timed,$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),signoff-cse)
+
+signoff-checks: | $(BUILD)
+	@echo "$$(date -u +%FT%TZ) make signoff-checks at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
+	@status=0; \
 	$(call timed,$(MAKE) --no-print-directory floorplan-tile,floorplan-tile) || status=1; \
 	$(call timed,$(MAKE) --no-print-directory floorplan-top,floorplan-top) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
