@@ -2,9 +2,10 @@
 Avulsion-CSE design review
 ===========================
 
-Three reviewers who had no part in the plan read only the requirements and
-the plan, and worked cases by hand. A second set of cases was found the same
-way. Every fix below is part of ``doc/specification.rst``. Bench runs are named
+Three reviewers who had no part in the plan were given only the requirements
+and the plan. They read the plan against the requirements and worked concrete
+cases through it step by step; nothing was run for the review. A second set
+of cases was found the same way. Every fix below is part of ``doc/specification.rst``. Bench runs are named
 by their plusargs.
 
 All ten bench runs pass on the RTL in sign-off's bench check, and the workload
@@ -17,8 +18,8 @@ passes. Rows that need a routed layout have not been run yet.
 Row T1 comes from a throughput measurement on the RTL, not from a review. Its
 fix changed the architecture, so it got its own review in the same way: a
 reviewer who had no part in it read only the requirements, the specification
-and the interface, and worked cases cycle by cycle. Rows S1 and S2 are its
-findings.
+and the interface, and worked cases through them cycle by cycle, again
+without running anything. Rows S1 and S2 are its findings.
 
 .. list-table::
    :header-rows: 1
