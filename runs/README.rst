@@ -188,6 +188,56 @@ Area is the placed instance area with taps, as the flow reports it.
      - 0 (router)
      -
      - ``12-top-r2.rst``
+   * - p6 (clean)
+     - cse_tile
+     - rebuilt from a fresh clone, sign-off PASS
+     - +15.6
+     - 0
+     - +12.1
+     - 0
+     - 0 (router)
+     - 4,860
+     - ``14-clean-build.rst``
+   * - r3a
+     - cse
+     - global route (stopped in detailed route)
+     - -192.9
+     - -1,320.7
+     - +19.8
+     - 0
+     - not routed
+     -
+     - ``13-top-reset-tree.rst``
+   * - r3b
+     - cse
+     - global route
+     - -36.2
+     - -134.9
+     - +20.0
+     - 0
+     - not routed
+     -
+     - ``13-top-reset-tree.rst``
+   * - r3c
+     - cse
+     - global route
+     - -29.5
+     - -171.1
+     - +20.0
+     - 0
+     - not routed
+     -
+     - ``13-top-reset-tree.rst``
+   * - r3d
+     - cse
+     - global route
+     - +0.1
+     - 0
+     - +20.0
+     - 0
+     - not routed
+     -
+     - ``13-top-reset-tree.rst``
 
 Figures of p6, r1 and r2 from sign-off where it ran: the tile's slack is
 sign-off's, the top's setup is the flow's final report and its hold the
