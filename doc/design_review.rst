@@ -13,7 +13,9 @@ gives ``bench_pairs_per_cycle`` = 64. The bench covers 99.7% of the lines and
 99.6% of the branches of the top and all of the tile's. Mutants: the top's run
 catches 29 of 30 over all modules and 20 of 20 in control logic, the tile's 30
 of 30 and 20 of 20. The four-state reset simulation (``scripts/reset_sim.sh``)
-passes. Rows that need a routed layout have not been run yet.
+passes. The rows that need a routed layout were judged on the clean build of
+both levels (tile p6, top r3d, ``runs/14-clean-build.rst``), in which both
+levels give SIGNOFF PASS.
 
 Row T1 comes from a throughput measurement on the RTL, not from a review. Its
 fix changed the architecture, so it got its own review in the same way: a
@@ -106,10 +108,11 @@ without running anything. Rows S1 and S2 are its findings.
      - M5 straps with an M4 to M5 macro grid over every SRAM, M6 and M7
        straps in the strip, pad-shaped feed points, 0.5% and 2.5% split.
      - sign-off grid and ir checks, both levels
-     - tile 0.44% (p6); top r1 2.72% VDD and 3.30% VSS over the 2.5% share,
-       worst at the particle bank (VSS) and an upper tile (VDD), because
-       the 1.6 um M8 and M9 straps spread each pad's current badly; r2 has
-       2 um straps every 7.2 um (``runs/11-top-route-signoff.rst``)
+     - the clean build: tile 0.44% (p6), top 1.18% VDD and 1.04% VSS against the 2.5%
+       share, with every tile loaded with its own run's power and the supplies
+       fed at the bumps (r3d, sign-off ir). r1 had 2.72% and 3.30% with 1.6 um
+       M8 and M9 straps, and r2 and later have 2 um straps every 7.2 um
+       (``runs/11-top-route-signoff.rst``, ``runs/14-clean-build.rst``)
    * - R9
      - With the order collector, bank, bank, streamer about 526 nets cross one
        result bank, which only M6 can carry.
@@ -117,10 +120,9 @@ without running anything. Rows S1 and S2 are its findings.
      - Collector and streamer between the result banks, one bank mirrored,
        and the same for the particle banks.
      - global route of the top, congestion map in ``runs/``
-     - the top's global route after its clock tree ends without overflow,
-       with bins near 100% only in the collector and streamer
-       (``runs/07-top-clock.rst``, ``runs/08-top-on-routed-tile.rst``); r1
-       routed with no violation and passes sign-off's routing check
+     - the top's global route ends without overflow (r3d, 6.8% of the routing
+       resources used) and the detailed route with no violation; sign-off's
+       routing check passes (``runs/14-clean-build.rst``)
    * - Case 1
      - With flags 16D + 5 apart, the west tile's next load overwrites the east
        tile's last result one cycle before it leaves the shadows, so each row
@@ -137,9 +139,9 @@ without running anything. Rows S1 and S2 are its findings.
      - Maximum and minimum budgets on every neighbour port, so hold cells sit
        inside the tiles.
      - the tile's hold at FF on its port budgets, the top's flat timing
-     - the tile meets hold at FF by sign-off (+12.1 ps, p6), and flat
-       timing of r1 across both levels gives +72.96 ps on tile-to-tile
-       paths and +11.78 ps overall at FF
+     - the tile meets hold at FF by sign-off (+12.1 ps, p6), and flat timing of the
+       clean build across both levels gives +79.61 ps on tile-to-tile paths
+       and +9.69 ps overall at FF (r3d)
    * - Case 3
      - The top's IR analysis sees the tiles without their power, so the drop
        over the tile area reads as almost nothing.
@@ -147,17 +149,20 @@ without running anything. Rows S1 and S2 are its findings.
      - Every tile instance carries the tile's workload power, and the
        analysis fails if a tile draws nothing.
      - the top's ir check with tile power
-     - sign-off's top ir check loads every tile instance with the 16.76 mW
-       of the tile's own run (r1); the drop itself is over its share, see R8
+     - sign-off's top ir check loads every tile instance with the 16.76 mW of the
+       tile's own run; the clean build's drop is 1.18% VDD and 1.04% VSS,
+       inside the 2.5% share (r3d)
    * - Case 4
      - Port delays counted from the ``clk`` pin turn the top's 350 ps of
        insertion into a 350 ps hold requirement at FF on every input.
      - medium
      - Port delays count from the mean clock arrival at the port registers.
      - sign-off port budgets, both levels
-     - the early sign-off runs pass the budgets at both levels in CI; the
-       top's tree reaches its registers at 464.5 ps at most (run c4); the
-       whole timing run is not made yet
+     - sign-off's whole timing run of the clean build passes every port budget at
+       both levels (top worst +0.6 ps on ``m_axis_tready``, r3d); the tree
+       reaches the registers at 426.6 ps at most. Flat timing, which takes the
+       port reference over every register of both levels, misses that one
+       input path by 0.42 ps, which stays listed
    * - Case 5
      - A bank under replay that takes no word until its replay ends stalls a
        long in-reach stream at every bank switch, and the workload falls below

@@ -238,10 +238,22 @@ Area is the placed instance area with taps, as the flow reports it.
      - not routed
      -
      - ``13-top-reset-tree.rst``
+   * - r3d final
+     - cse
+     - detailed route, ECO, GDS, sign-off PASS (flat timing misses by 0.42 ps)
+     - +0.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,354
+     - ``14-clean-build.rst``
 
 Figures of p6, r1 and r2 from sign-off where it ran: the tile's slack is
 sign-off's, the top's setup is the flow's final report and its hold the
-flat timing check.
+flat timing check. The r3d final row is sign-off's throughout, with the
+cell area as sign-off reports it. The r3 global-route rows give the flow's
+repair table (worst slack and endpoint TNS) at the end of global route.
 
 Other records: ``01-tile-synthesis.rst`` (cell count and outline),
 ``02-throughput-mixed-sets.rst`` (bank segments),

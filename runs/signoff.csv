@@ -1,17 +1,17 @@
 name,figure,value
 cse,bench_pairs_per_cycle,64
-cse,cell_area_um2,3360.44
+cse,cell_area_um2,3353.9
 cse,core_area_um2,103562
 cse,die_area_um2,106533
 cse,excepted_endpoints,0
 cse,exceptions,2
-cse,hold_slack_ns,0.008937
+cse,hold_slack_ns,0.009685
 cse,period_ns,0.889
-cse,power_mw,182.733
-cse,setup_slack_ns,-0.011125
+cse,power_mw,182.736
+cse,setup_slack_ns,0.000611
 cse,synth_cells,20239
 cse,timed_endpoints,14870
-cse,wire_length_um,201463
+cse,wire_length_um,202255
 cse_tile,bench_pairs_per_cycle,64
 cse_tile,cell_area_um2,4859.89
 cse_tile,core_area_um2,7988.21

@@ -7,50 +7,52 @@ the sums leave on a second 64-bit AXI4-Stream. It is one ASAP7 hard macro
 (`cse`) for 1.125 GHz, with eight copies of one hardened tile (`cse_tile`)
 in two rows above a south strip that holds the top's own logic and four SRAMs.
 
-![The routed top (r1), M6 and M7: eight tiles above the strip, the clock trunk up the outer channels](runs/cse_route.png)
+![The routed top (r3d), M6 and M7: eight tiles above the strip, the clock trunk up the outer channels and the register tree in the strip](runs/cse_route.png)
 
-**Status: the tile is signed off, the top is not.** The tile (`cse_tile`,
-run p6) gives SIGNOFF PASS with its figures in `runs/signoff.csv`. The top
-(`cse`, run r2) is routed to GDS on the p6 tile's views, and its whole
-sign-off run gives SIGNOFF OPEN: 28 checks pass, DRC and LVS among them, and
-one item is open: `scan_out[24]` misses its 400 ps functional output budget
-by 11.1 ps. It is listed in `signoff/pending` with its fix (056555b), which
-takes effect at the top's next synthesis
-(`runs/12-top-r2.rst`). The first routed top, r1, had failed on slew and IR
-drop (`runs/11-top-route-signoff.rst`); r2 meets both with a denser M8/M9
-mesh, a slew margin in repair and a scripted ECO stage. Flat timing,
-neighbour routes, the pin order and the other own checks pass, except flat
-setup on the same scan_out path and the tile view's accuracy.
-`signoff/pending` lists every open item with its cause, and
-`runs/README.rst` every run.
+**Status: both levels give SIGNOFF PASS; the design is not yet signed off
+as a whole**, because one own check misses. A clean build from a fresh clone
+with an empty `build/` (tile p6 rebuilt, top r3d, `runs/14-clean-build.rst`)
+gives SIGNOFF PASS for the tile (27 checks) and for the top (29 checks, DRC
+and LVS among them). Every own check passes but flat timing, which misses by
+0.42 ps on one input port path (`m_axis_tready` to
+`u_streamer/skid_data[0]`, +0.6 ps by sign-off), because its port reference
+is the mean clock arrival over every register of both levels rather than
+sign-off's. It stays listed in `signoff/pending` with its cause and fix. The
+sign-off runs and own checks ran as the three parts of `make signoff` after
+the flow, not as one uninterrupted run. The tile's timing view is within
+20 ps of flat timing on every neighbour and feedthrough path (+14.95 ps at SS
+setup, +19.07 ps at FF hold), and rst_n and scan_en reach every tile through
+their own trees with edges of 10 to 17 ps (`runs/13-top-reset-tree.rst`).
+One top mutant survives and is listed. `runs/README.rst` lists every run.
 
 ## Targets and measured results
 
-Tile figures come from run p6 (RTL ca8af26, flow 72172b0) and its sign-off
-run. Top figures come from run r2 (flow 9a4e938 without 056555b) and its
-sign-off and own-check runs, except where r1 is named. Function figures come
-from sign-off's bench, goals, coverage and mutant checks on those runs.
+All figures come from the clean build: tile run p6 (rebuilt, identical to
+the first p6) and top run r3d, with `signoff run ... --record` at c76c274 for
+the top and 39970ff for the tile (`runs/signoff.csv`) and the own checks of
+`make signoff-checks` at c76c274. Function figures come from sign-off's bench,
+goals, coverage and mutant checks of those runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 64 pair evaluations a cycle | 64.000, mixed sets of 38 to 1000 particles, no input stall | `+test=workload` |
-| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +15.6 ps by sign-off; top: every path but one port met, `scan_out[24]` -11.1 ps by sign-off (-17.4 ps flat); flat across both levels +15.5 ps elsewhere | p6, r2 |
-| Hold at FF, 10 ps uncertainty | met | tile +12.1 ps by sign-off; top +8.9 ps flat | p6, r2 |
+| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +15.6 ps, top +0.6 ps by sign-off; flat across both levels +15.59 ps inside tiles, +20.15 ps in the strip, -0.42 ps on one input port path | p6, r3d |
+| Hold at FF, 10 ps uncertainty | met | tile +12.1 ps, top +9.7 ps by sign-off; +9.69 ps flat | p6, r3d |
 | Tile utilization | 58% | 57.8% placed, 61.3% routed | p6 |
-| Channels between tiles | at most 10 um | 9.936 um between columns, 9.990 um between rows | r2, `make neighbour-routes` |
-| Clock insertion | at most 595 ps from the block pin | 420.9 ps at SS over every register and SRAM of both levels | r2, `make flat-timing` |
-| Clock skew | 80 ps in a tile, 100 ps across the block | 24.8 ps in a tile at most, 70.9 ps across the block, at SS | r2, `make flat-timing` |
-| Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p6, r2 |
-| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.44%; top 0.91% VDD and 1.04% VSS (r1 with the thin mesh: 2.72% and 3.30%) | p6, r2 |
-| Slew limit | Liberty's 320 ps | no pin over it at either level (r1: 82 pins at SS) | p6, r2 |
-| Vt mix | SLVT at most 25% of cells | tile 0.3%, top 15.2%, routed | p6, r2, `make vt-mix-*` |
+| Channels between tiles | at most 10 um | 9.94 um between columns, 9.99 um between rows | r3d, `make neighbour-routes` |
+| Clock insertion | at most 595 ps from the block pin | 426.6 ps at SS over every register and SRAM of both levels | r3d, `make flat-timing` |
+| Clock skew | 80 ps in a tile, 100 ps across the block | 24.8 ps in a tile at most, 74.2 ps across the block, at SS | r3d, `make flat-timing` |
+| Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p6, r3d |
+| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.44%; top 1.18% VDD and 1.04% VSS, fed at the bumps | p6, r3d |
+| Slew limit | Liberty's 320 ps | no pin over it at either level; rst_n and scan_en at the tiles 10 to 17 ps | p6, r3d, `make model-accuracy` |
+| Vt mix | SLVT at most 25% of cells | tile 0.0%, top 18.6%, routed | p6, r3d, `make vt-mix-*` |
 | Latency | at most 11 cycles from SRAM read to the last tile | 7 cycles, both rows | `make latency` |
-| Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.72 um against 14.99 um, no top-level cell | r2, `make neighbour-routes` |
-| Tile model accuracy | within 20 ps of flat timing | plain views up to 49.2 ps optimistic; derated views 35.0 ps at SS (rst_n slew), 19.1 ps at FF; not met | r1, `make model-accuracy` |
-| Scan | full scan, four chains a tile and four in the strip | tile 4 x 832 and strip 735 to 736 flops, shifted at 5 ns in `make scan-shift-*` | p6, r2 |
-| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,953 routed (ceiling 52,000); top 18,681 logic cells synthesized, 284,201 over both levels | p6, r1 |
+| Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.72 um against 14.99 um, no top-level cell | r3d, `make neighbour-routes` |
+| Tile model accuracy | within 20 ps of flat timing on every neighbour path | +14.95 ps at SS setup, +19.07 ps at FF hold, over 699 paths in both modes | r3d, `make model-accuracy` |
+| Scan | full scan, four chains a tile and four in the strip | 36 chains, 29,565 flops (tile chains 832, strip 735 to 736), shifted at 5 ns on the whole routed netlist | p6, r3d, `make scan-shift-*` |
+| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,953 routed (ceiling 52,000); top 18,681 logic cells synthesized, 284,201 over both levels | p6, r3d |
 | Coverage | 90% of lines and branches | top 99.7% / 99.6%, tile 100% / 100% | signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 | top 96.7% (one survivor, listed), tile 100% | signoff mutants |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20 (one survivor, listed), tile 100% | signoff mutants |
 
 `POINT_DEPTH` stays at 2 although the tile is larger than its cell estimate,
 because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.rst`).
@@ -74,6 +76,8 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 |---|---|
 | `make ci` | the checks of every landing (this is the test command, run by `.ci/run`) |
 | `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks |
+| `make signoff-tile`, `make signoff-top`, `make signoff-checks` | the three parts of `make signoff` after the flow, each on its own |
+| `make handoff` | GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and mode SDCs of both levels, with a manifest |
 | `make cse_tile-place`, `make cse_tile-views` | the tile through placement, and its LEF and Liberty |
 | `make cse-place`, `make cse-cts`, `make cse-route` | the top through placement, clock tree and routing, on the tile's views |
 | `make cse-eco`, `make cse-final`, `make cse-views` | the top's slew ECO on the routed database, its GDS, and its LEF and Liberty |
@@ -88,6 +92,11 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
 is redone when the content of its inputs changes.
+
+Sign-off's goals are judged by the whole runs of `make signoff`, which have a
+layout: the outline (`die_area_um2`) of each level and the throughput
+(`bench_pairs_per_cycle`). CI's function runs leave `goals` out, since they
+have no layout to measure the outline on.
 
 ## Layout of the repository
 
