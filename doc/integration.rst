@@ -11,11 +11,11 @@ the top's own logic and four SRAMs. The ports and their behaviour are
 specified in ``doc/interface.rst``, and the design in
 ``doc/specification.rst``.
 
-The tile is signed off (run p6) and the block is not yet. On run r2 one
-functional output budget is missed, ``scan_out[24]`` by 11.1 ps, and
-``signoff/pending`` lists it with its fix. Figures marked *(figure from the
-release run)* will be filled in from the first clean build that passes
-sign-off at both levels.
+In the clean build (tile p6, block r3d) both levels give SIGNOFF PASS. The
+project's flat timing check still misses by 0.42 ps on one input path
+(``m_axis_tready``), which ``signoff/pending`` lists, so the design is not
+yet signed off as a whole. Figures name the run that made them; "not
+measured" marks what no run of the clean build gave.
 
 Four engines
 ============
@@ -122,25 +122,26 @@ low.
      - SS
      - TT
      - FF
-   * - Mean arrival at the port registers, the reference of the port budgets
-     - *(figure from the release run)*
-     - *(figure from the release run)*
-     - *(figure from the release run)*
-   * - Latest arrival at a port register
-     - *(figure from the release run)*
-     - *(figure from the release run)*
-     - *(figure from the release run)*
+   * - Mean arrival over every register of both levels (flat timing's port reference)
+     - 376.6 ps (r3d)
+     - not measured
+     - not measured
    * - Insertion, latest register or SRAM clock pin of both levels
-     - 420.9 ps (r2, flat timing)
-     - *(figure from the release run)*
-     - *(figure from the release run)*
+     - 426.6 ps (r3d, flat timing)
+     - not measured
+     - 279.8 ps (r3d, flat timing)
    * - Skew over every register of both levels
-     - 70.9 ps (r2, flat timing)
-     - *(figure from the release run)*
-     - *(figure from the release run)*
+     - 74.2 ps (r3d, flat timing)
+     - not measured
+     - 67.3 ps (r3d, flat timing)
 
-Sign-off of r2 measured 346.9 ps of clock latency and 40.6 ps of skew over
-the top's own registers, and 17.8 ps of skew between the port registers. The
+Flat timing runs at SS and FF only, so the TT column is empty. Sign-off's
+port budgets count from the mean arrival that its own timing run sees, with
+the tile views standing for the tiles, which lies a few ps away from the flat
+figure above.
+
+Sign-off of r3d measured 350.7 ps of clock latency and 43.7 ps of skew over
+the top's own registers, and 16.3 ps of skew between the port registers. The
 limits are 595 ps of insertion and 100 ps of skew across the block.
 
 The Liberty views contain the whole tree. They are written with the routed
@@ -280,7 +281,7 @@ M8 straps of the same pitch below them (r2). Signals stay on M1 to M7.
 
 The static drop limit is 3% per rail, shared as 0.5% in the tile and 2.5% at
 the top, because the drops of the two levels add. Sign-off measured 0.44% in
-the tile (p6) and 0.91% on ``VDD`` and 1.04% on ``VSS`` at the top (r2), with
+the tile (p6) and 1.18% on ``VDD`` and 1.04% on ``VSS`` at the top (r3d), with
 each SRAM counted at 6 mW. The top's figures hold only for supplies fed from
 bumps at the points that ``scripts/power_sources.tcl`` derives and
 ``signoff/cse.toml`` states. They are 16 um pads, in rows 28.89 um apart that
@@ -314,13 +315,13 @@ the drop run again with its own map.
      - TT
      - FF
    * - ``cse``, one engine
-     - *(figure from the release run)*
-     - 182.7 mW (r2)
-     - *(figure from the release run)*
+     - not measured
+     - 182.7 mW (r3d)
+     - not measured
    * - ``cse_tile``, one tile
-     - *(figure from the release run)*
+     - not measured
      - 16.76 mW (p6)
-     - *(figure from the release run)*
+     - not measured
 
 The abstract obstructs M1 to M9 from x = 0.133 to 460.217 um and from
 y = 0 to 230.009 um (r2), so the chip routes nothing across the macro and
@@ -344,8 +345,9 @@ What the views leave out
   view is optimistic for hold at the outputs.
 * ``make handoff-accuracy`` measures the block view against flat timing of
   both netlists at every port, as the slack from the view less the flat
-  slack. It gives *(figure from the release run)* at SS setup and *(figure
-  from the release run)* at FF hold.
+  slack. On r2 it gave up to 52.9 ps optimistic at SS setup (``scan_in``
+  of the upper tiles) and 23.6 ps at FF hold (the stream outputs); it has not
+  been run on the clean build.
 * The Liberty views hold the ``func`` mode only, with scalar check arcs at a
   sharp input edge, and no power or leakage. ``shift`` is timed from the
   netlist, the SPEF and the mode's SDC.
@@ -406,8 +408,8 @@ block is written on the tile's derated views.
 A mode file sets ``SIGNOFF_MODE`` and ``::clock_tree_built`` and sources the
 level's constraints in the order of ``signoff/LEVEL.toml``. A tool reads it
 with ``read_sdc`` after the netlist and the SPEF, because the port budgets
-count from the propagated clock. The whole hand-off takes *(figure from the
-release run)* on two sessions at a time.
+count from the propagated clock. On r2 and p6 the whole hand-off took 15 minutes
+on two sessions at a time.
 
 Rebuilding
 ==========
