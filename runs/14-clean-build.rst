@@ -81,8 +81,11 @@ measuring: its guard found the top's copy of the tile views older than the
 clean tile's netlist, because the copy keeps p6's file dates. The copy is
 byte-identical to the clean tile's own derated views, so we ran the check
 and its bad case again with ``FLAT_TILE_VIEWS=build/cse_tile/views_derated``,
-which gave the figures here. The guard judges dates where the flow judges
-content; that is listed as a weakness.
+which gave the figures here. The guard judged dates where the flow judges
+content. It now also accepts a view whose content equals a view that the tile
+flow wrote after the netlist; with that change, the SS func session on the
+top's own copy gives the same +14.95 ps, and an older copy with one changed
+byte still fails.
 
 Flat timing misses by 0.42 ps on one path:
 

@@ -83,6 +83,23 @@ def print_table(rows):
         print(f"    {start:40} {finish:40} {view_entry[0]:9.2f} {flat_entry[0]:9.2f} {difference:+9.2f}")
 
 
+def view_from_netlist(view, netlist):
+    """True if the view, or a copy of the same content in the tile build's own view folders, is newer than the netlist."""
+    if view.stat().st_mtime >= netlist.stat().st_mtime:
+        return True
+    # The top's stages read copies that keep the tile's file dates, so a copy is judged by the
+    # tile flow's own view of the same name and content.
+    tile_build = netlist.parents[4] if len(netlist.parents) > 4 else None
+    if tile_build is None:
+        return False
+    content = view.read_bytes()
+    for folder in ("views_derated", "views"):
+        own = tile_build / folder / view.name
+        if own.is_file() and own.stat().st_mtime >= netlist.stat().st_mtime and own.read_bytes() == content:
+            return True
+    return False
+
+
 def compare(flat_path, model_path):
     """(passed, text) of every item of one corner and mode, after printing its sections."""
     flat_label, flat_worst, flat_inputs, flat, flat_slews = read_session(flat_path)
@@ -96,9 +113,9 @@ def compare(flat_path, model_path):
     view, netlist = Path(model_inputs.get("view", "")), Path(flat_inputs.get("tile_netlist", ""))
     if not view.is_file() or not netlist.is_file():
         raise CheckError(f"{' '.join(flat_label)}: the runs name no tile view or no tile netlist")
-    if view.stat().st_mtime < netlist.stat().st_mtime:
-        raise CheckError(f"{' '.join(flat_label)}: the view {view} is older than the tile netlist {netlist}, "
-                         f"so it was not written from it")
+    if not view_from_netlist(view, netlist):
+        raise CheckError(f"{' '.join(flat_label)}: the view {view} is older than the tile netlist {netlist} "
+                         f"and equals no view that the tile flow wrote after it, so it was not written from it")
     if "extra" in flat_inputs:
         raise CheckError(f"{flat_path}: the flat run read the extra file {flat_inputs['extra']}")
     if set(flat) != set(model):
