@@ -57,6 +57,26 @@ goals, coverage and mutant checks of those runs.
 `POINT_DEPTH` stays at 2 although the tile is larger than its cell estimate,
 because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.rst`).
 
+## Known weaknesses
+
+- Flat timing misses by 0.42 ps on `m_axis_tready` to `u_streamer/skid_data[0]`
+  (listed). The path has +0.6 ps by sign-off and two hold buffers on the port;
+  the next top run needs a setup margin on the port paths in its ECO stage.
+- The tile view is within 1 ps of its 20 ps limit at FF hold
+  (`bcast_east_data[19]`), because `write_timing_model` fills each delay arc
+  from the late analysis, so the fast view's clock-to-output is late.
+- The block's own views, from `make handoff`, were measured on r2 only: up to
+  52.9 ps optimistic at SS setup (`scan_in` of the upper tiles) and 23.6 ps
+  at FF hold (stream outputs) against flat timing.
+- Sign-off's electrical check does not see edges on nets held by case
+  analysis, such as scan_en; the model accuracy report states the edge at
+  every tile's rst_n and scan_en pin instead.
+- The reset and scan enable tree nets are marked as clock nets before global
+  routing, only so that they take the clock layers (M5 to M7).
+- Any change in the ECO stage is followed by a whole detailed route of the
+  top (about 50 minutes).
+- One top mutant survives (listed); it is equivalent at the top's ports.
+
 ## RTL freeze
 
 The RTL is frozen at commit ca8af26, the last change to `rtl/`, and
