@@ -345,9 +345,10 @@ What the views leave out
   view is optimistic for hold at the outputs.
 * ``make handoff-accuracy`` measures the block view against flat timing of
   both netlists at every port, as the slack from the view less the flat
-  slack. On r2 it gave up to 52.9 ps optimistic at SS setup (``scan_in``
-  of the upper tiles) and 23.6 ps at FF hold (the stream outputs); it has not
-  been run on the clean build.
+  slack. On the clean build (r3d) the view is up to 49.4 ps optimistic at SS
+  setup (``scan_in[19]``, the scan inputs of the upper tiles) and within
+  0.01 ps on the stream ports, and up to 16.9 ps optimistic at FF hold
+  (``scan_out[28]``; 14.9 ps at ``m_axis_tvalid``).
 * The Liberty views hold the ``func`` mode only, with scalar check arcs at a
   sharp input edge, and no power or leakage. ``shift`` is timed from the
   netlist, the SPEF and the mode's SDC.
@@ -408,8 +409,8 @@ block is written on the tile's derated views.
 A mode file sets ``SIGNOFF_MODE`` and ``::clock_tree_built`` and sources the
 level's constraints in the order of ``signoff/LEVEL.toml``. A tool reads it
 with ``read_sdc`` after the netlist and the SPEF, because the port budgets
-count from the propagated clock. On r2 and p6 the whole hand-off took 15 minutes
-on two sessions at a time.
+count from the propagated clock. On the clean build the whole hand-off took 14.8
+minutes on two sessions at a time, and ``make handoff-accuracy`` 7.7 minutes.
 
 Rebuilding
 ==========

@@ -45,6 +45,15 @@ Wall times
        flat timing and model accuracy with bad cases, neighbour routes, pin order)
      - 33 min, beside the top's sign-off
 
+The hand-off views were then built from the same databases: ``make handoff``
+took 14.8 minutes (29 files, manifest at b0d76d8, work tree clean), and
+``make handoff-accuracy`` 7.7 minutes:
+
+.. code-block:: text
+
+   HANDOFF ACCURACY MEASURED (view less flat slack, most optimistic / most pessimistic):
+     ss setup +49.42 / -0.01 ps; ff hold +16.94 / -19.60 ps
+
 Verdicts
 --------
 

@@ -65,9 +65,10 @@ because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.
 - The tile view is within 1 ps of its 20 ps limit at FF hold
   (`bcast_east_data[19]`), because `write_timing_model` fills each delay arc
   from the late analysis, so the fast view's clock-to-output is late.
-- The block's own views, from `make handoff`, were measured on r2 only: up to
-  52.9 ps optimistic at SS setup (`scan_in` of the upper tiles) and 23.6 ps
-  at FF hold (stream outputs) against flat timing.
+- The block's own views, from `make handoff` on the clean build, are up to
+  49.4 ps optimistic at SS setup on the scan inputs of the upper tiles and
+  16.9 ps at FF hold (`scan_out[28]`, 14.9 ps at `m_axis_tvalid`) against
+  flat timing; the stream inputs agree within 0.01 ps.
 - Sign-off's electrical check does not see edges on nets held by case
   analysis, such as scan_en; the model accuracy report states the edge at
   every tile's rst_n and scan_en pin instead.
