@@ -37,7 +37,7 @@ CSE_TOP_PLACE_INPUTS = flow/cse/place.mk flow/cse/head_registers.tcl flow/cse/po
 CSE_TOP_CTS_INPUTS = flow/cse/cts.mk flow/cse/clock_trunk.tcl flow/cse/post_cts.tcl flow/cse/clock_measure.tcl
 CSE_TOP_GROUTE_INPUTS = flow/cse/route.mk flow/cse/fastroute.tcl flow/cse/pre_global_route.tcl
 CSE_TOP_ROUTE_INPUTS = flow/cse/route.mk
-CSE_TOP_ECO_INPUTS = flow/cse/eco.tcl flow/cse/eco_extract.tcl
+CSE_TOP_ECO_INPUTS = flow/cse/eco.tcl flow/cse/eco_extract.tcl flow/cse/eco_port_margin.tcl
 CSE_TOP_FINAL_INPUTS = flow/cse/layer_rc.tcl
 
 # A stage runs again only when the content of its inputs, or of the stage

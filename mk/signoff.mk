@@ -21,7 +21,7 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform-config $(PLATF
 FLOORPLAN_PENDING = $(if $(wildcard signoff/pending),--pending signoff/pending)
 FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
 
-.PHONY: ci signoff signoff-tile signoff-top signoff-checks lock floorplan-tile floorplan-top floorplan-bad-case ci-reset-sim ci-reset-sim-bad-case \
+.PHONY: ci signoff signoff-top-flow signoff-tile signoff-top signoff-checks lock floorplan-tile floorplan-top floorplan-bad-case ci-reset-sim ci-reset-sim-bad-case \
         ci-latency ci-latency-bad-case ci-vt-mix-bad-case ci-neighbour-routes-bad-case ci-pin-order-bad-case ci-scan-shift-tile ci-vt-mix-tile \
         ci-tile-function ci-top-function ci-tile-flow ci-tile-early ci-top-early ci-floorplan-tile ci-floorplan-bad-case
 
@@ -122,9 +122,13 @@ floorplan-bad-case:
 	@grep -q "bcast_east_valid is on the west side, wanted east" $(BUILD)/floorplan_bad_case.log
 	@echo "PASS  the floorplan check failed its bad case for the planted fault"
 
-# Full sign-off, tile first, since the top's check 'levels' reads the tile's report
+# Full sign-off. The tile is built first, since the top reads its views; the tile's sign-off then
+# runs beside the top's flow (the top's check 'levels' reads the tile's report), and the top's
+# sign-off beside the own checks. Each flow runs at its fixed thread count (8), each sign-off at
+# its own -j, so that no part oversubscribes the 15 cores.
 # Every step's start and end go to signoff_times.txt, for the run record.
-SIGNOFF_JOBS ?= 12
+SIGNOFF_TILE_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
 SIGNOFF_OWN_CHECKS := reset-sim latency scan-shift-tile scan-shift-top scan-shift-bad-case vt-mix-tile vt-mix-top \
   flat-timing flat-timing-bad-case model-accuracy model-accuracy-bad-case \
@@ -134,29 +138,33 @@ timed = start=$$(date +%s); $(1); step_status=$$?; \
   echo "$$(date -u +%FT%TZ) $(2) $$(( $$(date +%s) - start )) s status $$step_status" >> $(SIGNOFF_TIMES); \
   test $$step_status -eq 0
 
-# The three parts after the flow can also run on their own: the tile's sign-off once the
+# The parts after the tile's flow can also run on their own: the tile's sign-off once the
 # tile is built, and the top's sign-off beside the own checks once the top is.
+# SIGNOFF_ARGS goes to both sign-off runs: --record for the run of record, and --release
+# as well for a release, whose bars also fail any open item.
 SIGNOFF_ARGS ?=
 
 signoff: | $(BUILD)
-	@echo "$$(date -u +%FT%TZ) make signoff at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
+	@echo "$$(date -u +%FT%TZ) make signoff at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes') args $(SIGNOFF_ARGS)" >> $(SIGNOFF_TIMES)
 	@$(call timed,$(MAKE) --no-print-directory cse_tile-final,cse_tile-final)
 	@$(call timed,$(MAKE) --no-print-directory -j 3 cse_tile-derated-views,cse_tile-views)
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-flow signoff-tile || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-checks || status=1; \
+	echo "$$(date -u +%FT%TZ) make signoff end status $$status" >> $(SIGNOFF_TIMES); \
+	exit $$status
+
+signoff-top-flow: | $(BUILD)
 	@$(call timed,$(MAKE) --no-print-directory cse-final,cse-final)
 	@$(call timed,$(MAKE) --no-print-directory cse-views,cse-views)
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-tile || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	exit $$status
 
 signoff-tile: | $(BUILD)
 	@echo "$$(date -u +%FT%TZ) make signoff-tile at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
-	@$(call timed,$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),signoff-cse_tile)
+	@$(call timed,$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_ARGS),signoff-cse_tile)
 
 signoff-top: | $(BUILD)
 	@echo "$$(date -u +%FT%TZ) make signoff-top at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
-	@$(call timed,$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS),signoff-cse)
+	@$(call timed,$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),signoff-cse)
 
 signoff-checks: | $(BUILD)
 	@echo "$$(date -u +%FT%TZ) make signoff-checks at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)

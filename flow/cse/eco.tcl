@@ -3,8 +3,10 @@
 # word registers) by estimated wires, and their routed slew came out over the Liberty limit. This
 # round reads the routed database with parasitics extracted in a session of their own, lets
 # repair_design and repair_timing fix what is over, reroutes only the nets that changed and fills
-# again. It reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run again on the same
-# input. With nothing to fix, 5_route.odb is a plain copy of the routed database.
+# again. Before that, port paths get their setup margin by threshold-voltage swaps, which change
+# no wire (eco_port_margin.tcl). It reads 5_3_fillcell.odb and writes 5_route.odb, so that it
+# can run again on the same input. With nothing to fix, 5_route.odb is a plain copy of the
+# routed database, or of it with the swaps alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -24,6 +26,13 @@ foreach corner {slow fast} {
 }
 utl::info FLW 980 "ECO: [sta::max_slew_violation_count] pins over their slew limit"
 report_check_types -max_slew -max_capacitance -violators
+
+# Port paths: setup margin by swaps that keep every wire
+source $::env(CSE_FLOW_DIR)/eco_port_margin.tcl
+set port_swaps [cse_eco::port_margin]
+if {$port_swaps > 0} {
+  orfs_write_db $results/5_4_eco_swapped.odb
+}
 
 # Repair
 # Slew first, then setup at the margin that the flow keeps, both against the extracted wires.
@@ -62,9 +71,13 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 981 "ECO: $added cells added, $moved moved or resized, [dict size $changed] nets to route again"
 if {$added == 0 && $moved == 0} {
-  file copy -force $results/5_3_fillcell.odb $results/5_route.odb
+  if {$port_swaps > 0} {
+    file copy -force $results/5_4_eco_swapped.odb $results/5_route.odb
+  } else {
+    file copy -force $results/5_3_fillcell.odb $results/5_route.odb
+  }
   set done [open $results/5_4_eco.done w]
-  puts $done "added 0 moved 0 nets 0"
+  puts $done "added 0 moved 0 nets 0 swapped $port_swaps"
   close $done
   exit
 }
@@ -87,5 +100,5 @@ global_connect
 check_placement
 orfs_write_db $results/5_route.odb
 set done [open $results/5_4_eco.done w]
-puts $done "added $added moved $moved nets [dict size $changed]"
+puts $done "added $added moved $moved nets [dict size $changed] swapped $port_swaps"
 close $done

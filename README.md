@@ -96,12 +96,12 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (this is the test command, run by `.ci/run`) |
-| `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks |
-| `make signoff-tile`, `make signoff-top`, `make signoff-checks` | the three parts of `make signoff` after the flow, each on its own |
+| `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks; `SIGNOFF_ARGS='--record --release'` for a release |
+| `make signoff-tile`, `make signoff-top`, `make signoff-checks` | the parts of `make signoff` after the flows, each on its own |
 | `make handoff` | GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and mode SDCs of both levels, with a manifest |
 | `make cse_tile-place`, `make cse_tile-views` | the tile through placement, and its LEF and Liberty |
 | `make cse-place`, `make cse-cts`, `make cse-route` | the top through placement, clock tree and routing, on the tile's views |
-| `make cse-eco`, `make cse-final`, `make cse-views` | the top's slew ECO on the routed database, its GDS, and its LEF and Liberty |
+| `make cse-eco`, `make cse-final`, `make cse-views` | the top's ECO round on the routed database (port-path margin by Vt swap, slew and setup repair), its GDS, and its LEF and Liberty |
 | `make cse_tile-final` | the tile through routing to its GDS |
 | `make flat-timing`, `make model-accuracy` | flat timing across both levels, and the tile view against it |
 | `make neighbour-routes`, `make pin-order-check` | tile-to-tile route lengths and channels, and the stream pin order |
