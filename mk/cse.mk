@@ -57,7 +57,7 @@ define cse_top_stage
 	fi
 endef
 
-.PHONY: cse-tile-views cse-synth cse-floorplan cse-place cse-cts cse-groute cse-route cse-eco cse-final cse-views \
+.PHONY: cse-port-slack cse-tile-views cse-synth cse-floorplan cse-place cse-cts cse-groute cse-route cse-eco cse-final cse-views \
         cse-report-place cse-report-clock cse-place-image cse-cts-image cse-route-image cse-clean
 
 # Tile views
@@ -113,6 +113,15 @@ cse-views: cse-final
 	@set -euo pipefail; for corner in ss tt ff; do \
 	  $(call cse_top_orfs,VIEW_CORNER=$$corner CSE_MODE=func CSE_VIEWS=$(CSE_TOP_VIEWS_OUT)) \
 	    run RUN_SCRIPT=$(abspath flow/cse/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner; \
+	done
+
+# Setup slack of every port at SS in each sign-off mode (a report for the run record)
+CSE_PORT_SLACK_OUT = $(abspath $(BUILD))/checks/port_slack
+
+cse-port-slack: cse-final
+	@set -euo pipefail; mkdir -p $(CSE_PORT_SLACK_OUT); for mode in func shift; do \
+	  $(call cse_top_orfs,CSE_MODE=$$mode CSE_PORT_SLACK=$(CSE_PORT_SLACK_OUT)/$$mode.txt) \
+	    run RUN_SCRIPT=$(abspath flow/cse/port_slack.tcl) RUN_LOG_NAME_STEM=port_slack_$$mode; \
 	done
 
 # Clock insertion and skew after the tree, at SS and FF
