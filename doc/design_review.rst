@@ -2,26 +2,30 @@
 Avulsion-CSE design review
 ===========================
 
-Three reviewers who had no part in the plan were given only the requirements
-and the plan. They read the plan against the requirements and worked concrete
-cases through it step by step; nothing was run for the review. A second set
-of cases was found the same way. Every fix below is part of ``doc/specification.rst``. Bench runs are named
-by their plusargs.
+The plan was read against the requirements by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step, and nothing was run at review time. A second
+set of cases was found the same way. Every fix below is part of
+``doc/specification.rst``. Bench runs are named by their plusargs.
 
-All ten bench runs pass on the RTL in sign-off's bench check, and the workload
-gives ``bench_pairs_per_cycle`` = 64. The bench covers 99.7% of the lines and
-99.6% of the branches of the top and all of the tile's. Mutants: the top's run
-catches 29 of 30 over all modules and 20 of 20 in control logic, the tile's 30
-of 30 and 20 of 20. The four-state reset simulation (``scripts/reset_sim.sh``)
-passes. The rows that need a routed layout were judged on the clean build of
-both levels (tile p6, top r3d, ``runs/14-clean-build.rst``), in which both
-levels give SIGNOFF PASS.
+The status of each row names the run it rests on. The clean build is tile p6
+and top r3d (``runs/14-clean-build.rst``), in which both levels give SIGNOFF
+PASS, all ten bench runs pass in sign-off's bench check, and the workload
+gives ``bench_pairs_per_cycle`` = 64 (``runs/signoff.csv``). Sign-off's
+coverage check gave 99.7% of the lines and 99.6% of the branches of the top in
+r1 (``runs/11-top-route-signoff.rst``) and all of the tile's in p6
+(``runs/10-tile-signoff.rst``). The top's mutant draw in the clean build
+catches 29 of 30 over all modules and 20 of 20 in control logic
+(``signoff/pending``), and the tile's run in p6 catches all of its mutants
+(``runs/10-tile-signoff.rst``). The four-state reset simulation (``make
+reset-sim``) passes in the own checks of the clean build.
 
-Row T1 comes from a throughput measurement on the RTL, not from a review. Its
-fix changed the architecture, so it got its own review in the same way: a
-reviewer who had no part in it read only the requirements, the specification
-and the interface, and worked cases through them cycle by cycle, again
-without running anything. Rows S1 and S2 are its findings.
+Row T1 comes from a throughput measurement on the RTL
+(``runs/02-throughput-mixed-sets.rst``), not from a review. Its fix changed
+the architecture, so the plan was read again in the same way. A reviewer who
+had no part in it read only the requirements, the specification and the
+interface and worked cases through them cycle by cycle, and nothing was run
+for that review either. Rows S1 and S2 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +47,7 @@ without running anything. Rows S1 and S2 are its findings.
        takes the write stage's copy. A configuration word closes an open set
        first, and the feeder's acceptance counts the words in flight.
      - ``+test=config_order``
-     - passes
+     - passes in the clean build
    * - R2
      - With scale 1.0, cutoff 2.0, u = (0, 0, 0) and point (3, 3, 1), r^2 = 19
        wraps to 3.0 and passes the cutoff squared of 4.0. The offset, the
@@ -52,7 +56,7 @@ without running anything. Rows S1 and S2 are its findings.
      - 17-bit offsets, the reach test on the full product, saturating squares
        and sum, cutoff squared clamped to 8.0, a stated legal range.
      - ``+test=formats``
-     - passes
+     - passes in the clean build
    * - R3
      - A tile that loads a new cutoff at its broadcast register rejects the
        previous pass's last particles. A swap without the flagged particle's
@@ -61,7 +65,7 @@ without running anything. Rows S1 and S2 are its findings.
      - The configuration word travels the tile pipeline. The shadow takes the
        accumulator plus the flagged particle's product.
      - ``+test=settings``
-     - passes
+     - passes in the clean build
    * - R4
      - A one-particle pass right after a 256-particle pass swaps into the
        first pass's drain and loses most of its results. Waiting for the whole
@@ -72,7 +76,7 @@ without running anything. Rows S1 and S2 are its findings.
        each of its set ends, flags spaced by padding, throughput measured at
        the ports.
      - ``+test=short_sets``, ``+test=workload``
-     - passes
+     - passes in the clean build
    * - R5
      - ``rst_n`` falls while ``s_axis_tvalid`` is high, and the registered
        ready accepts a word on the edge that clears the input buffer. A strip
@@ -81,16 +85,16 @@ without running anything. Rows S1 and S2 are its findings.
      - Ready and valid are low in every cycle of internal reset, and every
        unit gets its reset through the same number of registers.
      - ``+test=reset_input``, ``+test=reset_drain``
-     - passes
+     - passes in the clean build
    * - R6
      - A tile of 82 x 54 um at 58% leaves 0.099 um^2 a cell. 2,600 scan flops
        at 0.3645 um^2 leave 0.069 um^2 for each other cell, less than any gate.
      - high
      - First cut sized from area (92 x 64 um, outline 410 x 205 um), fixed
        after the first full-scan synthesis.
-     - first full-scan synthesis of ``cse_tile``, recorded in ``runs/``
-     - done: 4,649 um^2 of cells, tile 106.704 x 78.57 um at 58%
-       (``runs/01-tile-synthesis.rst``)
+     - first full-scan synthesis of ``cse_tile``
+     - done in ``runs/01-tile-synthesis.rst``: 4,649 um^2 of cells, tile
+       106.704 x 78.57 um at 58%
    * - R7
      - A set of 257 particles whose last one is dropped gives two result
        sets, the second all zeros, while 256 survivors give one.
@@ -99,7 +103,7 @@ without running anything. Rows S1 and S2 are its findings.
        only the segment that ends it carries a flag, so each set gives one
        result set.
      - ``+test=set_sizes``
-     - passes
+     - passes in the clean build
    * - R8
      - With only M1 and M2 rails and the M8/M9 mesh in the strip, the SRAMs'
        M4 supply pins are reached only by tall via stacks from M9. Two banks
@@ -108,21 +112,23 @@ without running anything. Rows S1 and S2 are its findings.
      - M5 straps with an M4 to M5 macro grid over every SRAM, M6 and M7
        straps in the strip, pad-shaped feed points, 0.5% and 2.5% split.
      - sign-off grid and ir checks, both levels
-     - the clean build: tile 0.44% (p6), top 1.18% VDD and 1.04% VSS against the 2.5%
-       share, with every tile loaded with its own run's power and the supplies
-       fed at the bumps (r3d, sign-off ir). r1 had 2.72% and 3.30% with 1.6 um
-       M8 and M9 straps, and r2 and later have 2 um straps every 7.2 um
-       (``runs/11-top-route-signoff.rst``, ``runs/14-clean-build.rst``)
+     - grid and ir pass in the clean build, with every tile loaded with its
+       own run's power and the supplies fed at the bumps. The tile's drop is
+       0.44% (p6, ``runs/10-tile-signoff.rst``). The record of r3d gives no
+       drop figure. r1 had 2.72% and 3.30% with 1.6 um M8 and M9 straps, and
+       r2, with 2 um straps every 7.2 um as in r3d, had 0.91% on VDD and
+       1.04% on VSS (``runs/11-top-route-signoff.rst``,
+       ``runs/12-top-r2.rst``)
    * - R9
      - With the order collector, bank, bank, streamer about 526 nets cross one
        result bank, which only M6 can carry.
      - medium
      - Collector and streamer between the result banks, one bank mirrored,
        and the same for the particle banks.
-     - global route of the top, congestion map in ``runs/``
-     - the top's global route ends without overflow (r3d, 6.8% of the routing
-       resources used) and the detailed route with no violation; sign-off's
-       routing check passes (``runs/14-clean-build.rst``)
+     - global and detailed route of the top, sign-off's routing check
+     - the top's global route ends without overflow and its detailed route
+       with no violation, and sign-off's routing check passes (r3d,
+       ``runs/13-top-reset-tree.rst``, ``runs/14-clean-build.rst``)
    * - Case 1
      - With flags 16D + 5 apart, the west tile's next load overwrites the east
        tile's last result one cycle before it leaves the shadows, so each row
@@ -130,7 +136,7 @@ without running anything. Rows S1 and S2 are its findings.
      - high
      - Flag spacing 16D + 6.
      - ``+test=short_sets`` at the minimum spacing
-     - passes
+     - passes in the clean build
    * - Case 2
      - A tile timed against maximum budgets alone fails hold on a
        one-register hop at FF when its neighbour's clock is later, and the top
@@ -139,9 +145,10 @@ without running anything. Rows S1 and S2 are its findings.
      - Maximum and minimum budgets on every neighbour port, so hold cells sit
        inside the tiles.
      - the tile's hold at FF on its port budgets, the top's flat timing
-     - the tile meets hold at FF by sign-off (+12.1 ps, p6), and flat timing of the
-       clean build across both levels gives +79.61 ps on tile-to-tile paths
-       and +9.69 ps overall at FF (r3d)
+     - the tile meets hold at FF in sign-off (+12.1 ps, p6,
+       ``runs/10-tile-signoff.rst``), and flat timing of the clean build
+       across both levels gives +9.7 ps of hold at FF (r3d,
+       ``runs/14-clean-build.rst``)
    * - Case 3
      - The top's IR analysis sees the tiles without their power, so the drop
        over the tile area reads as almost nothing.
@@ -149,20 +156,22 @@ without running anything. Rows S1 and S2 are its findings.
      - Every tile instance carries the tile's workload power, and the
        analysis fails if a tile draws nothing.
      - the top's ir check with tile power
-     - sign-off's top ir check loads every tile instance with the 16.76 mW of the
-       tile's own run; the clean build's drop is 1.18% VDD and 1.04% VSS,
-       inside the 2.5% share (r3d)
+     - sign-off's top ir check loads every tile instance with the 16.76 mW of
+       the tile's own run (p6, ``runs/10-tile-signoff.rst``) and passes in
+       the clean build (r3d, ``runs/14-clean-build.rst``, which gives no drop
+       figure)
    * - Case 4
      - Port delays counted from the ``clk`` pin turn the top's 350 ps of
        insertion into a 350 ps hold requirement at FF on every input.
      - medium
      - Port delays count from the mean clock arrival at the port registers.
      - sign-off port budgets, both levels
-     - sign-off's whole timing run of the clean build passes every port budget at
-       both levels (top worst +0.6 ps on ``m_axis_tready``, r3d); the tree
-       reaches the registers at 426.6 ps at most. Flat timing, which takes the
-       port reference over every register of both levels, misses that one
-       input path by 0.42 ps, which stays listed
+     - sign-off's whole timing run of the clean build passes every port
+       budget at both levels (top worst +0.6 ps on ``m_axis_tready``, r3d),
+       and the tree reaches the registers at 426.6 ps at most. Flat timing,
+       which takes the port reference over every register of both levels,
+       misses that one input path by 0.42 ps, and the miss is still open
+       (``runs/14-clean-build.rst``)
    * - Case 5
      - A bank under replay that takes no word until its replay ends stalls a
        long in-reach stream at every bank switch, and the workload falls below
@@ -172,14 +181,14 @@ without running anything. Rows S1 and S2 are its findings.
        it reaches the write stage, and the next pass starts in the cycle after
        the previous pass's last item.
      - ``+test=workload``, ``+test=stalls +seed=1``
-     - passes
+     - passes in the clean build
    * - Case 6
      - Ready and valid cleared by the internal reset stay high in its first
        cycle, so a word is accepted on the edge that clears the input.
      - high
      - Both are cleared from the synchroniser's output, one edge earlier.
      - ``+test=reset_input``
-     - passes
+     - passes in the clean build
    * - T1
      - Sets of 300 in-reach particles measured 39.1 pairs a cycle. A bank
        closed at every set end, so the next set needed the bank that was
@@ -188,25 +197,23 @@ without running anything. Rows S1 and S2 are its findings.
      - A bank holds segments of up to four sets and closes when it is full,
        at its fourth set end or when the replay runs dry.
      - ``+test=workload`` (mixed set sizes)
-     - passes, 64.000 with sets of 38 to 1000 particles
-       (``runs/02-throughput-mixed-sets.rst``)
+     - passes in the clean build, and scratch workloads of sets of 38 to
+       1000 particles gave 64.000 (``runs/02-throughput-mixed-sets.rst``)
    * - S1
      - Sets of 38 or more, each closed by a configuration word that changes
        the scale. When the bank closed because the replay ran dry between the
        set's last particle and that word, the set end landed in the next bank
        as a flag word alone, so the set took one broadcast cycle more than
        the input gave it. The lag grew until a bank filled while the other was
-       still replayed, and the input stalled (first stall at cycle 13,627 in
-       an aimed stream of sets of 38 to 77).
+       still replayed, and the input stalled.
      - high
      - A closing configuration word one stage behind the write stage puts its
        set end into the closing bank, so the flag rides on the set's last
        particle.
-     - ``+test=workload`` (two sets closed by configuration words); the aimed
-       stream of 15,649 words in a scratch run
-     - passes in the bench; the aimed stream and random streams of 700,000
-       words ran with no stall, but the aimed stream is longer than the
-       bench's case memories and is not a bench run
+     - ``+test=workload`` (two sets closed by configuration words)
+     - passes in the clean build. An aimed stream of sets of 38 to 77 is
+       longer than the bench's case memories, so it is not a bench run, and
+       its scratch runs left no record
    * - S2
      - All 16 result slots held with ``m_axis_tready`` low, a set of 256
        in-reach particles without TLAST, then a scale word. Read literally,
@@ -216,6 +223,7 @@ without running anything. Rows S1 and S2 are its findings.
      - None needed in the RTL: the feeder's acceptance already holds any word
        while a word ahead may fill the bank and the other bank is not free.
        The specification now says that set ends are gated like survivors.
-     - ``+test=stalls`` (admission waits for 3,000 cycles); the exact case in
-       a scratch run
-     - passes
+     - ``+test=stalls`` (``m_axis_tready`` held low for the first 3,000
+       cycles, so admission waits)
+     - passes in the clean build. The exact case ran only in a scratch run,
+       which left no record

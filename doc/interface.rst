@@ -358,7 +358,8 @@ Where requests meet
 Tile ports
 ==========
 
-``cse_tile`` is tested where it stands, by the top's bench, and its ports are
+``cse_tile`` is tested where it stands, by the top's bench, which sign-off
+runs for the tile as well (p6, ``runs/10-tile-signoff.rst``). Its ports are
 given here for the top's own connections and for the tile's constraints. The
 bench also holds one tile of its own beside the engine, with its broadcast
 inputs idle, and drives its ``drain_east`` port with bursts of valid and

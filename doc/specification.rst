@@ -6,9 +6,9 @@ Avulsion-CSE spreads particle charges onto a regular grid with a Gaussian
 kernel. Particles come in on a 64-bit AXI4-Stream, every grid point of a
 4 x 4 x 2D block weighs every particle by exp(-r^2) and sums the charge, and
 the sums go out on a second 64-bit AXI4-Stream. The engine is one ASAP7 hard
-macro closed at 1.125 GHz (889 ps), with about 222,000 placed cells and four
-SRAM macros. The node instantiates it four times, once per quarter of its home
-grid.
+macro for 1.125 GHz (889 ps), estimated at about 222,000 placed cells, with
+four SRAM macros. The node instantiates it four times, once per quarter of its
+home grid.
 
 The macro has two levels. ``cse_tile`` holds 4D grid points and is hardened
 once, then placed eight times. ``cse`` is the top, which contains the eight tile
@@ -172,11 +172,10 @@ is complete, and ``cse_streamer`` reads it out as 64-bit beats, four per word.
 Number formats
 ==============
 
-The arithmetic is bit-exact between the reference model ``model/cse_model.py``
-and the RTL. Two functions are used throughout. ``rne(x, n)`` shifts ``x`` right
-by ``n`` bits and rounds to nearest, ties to even, for a signed or unsigned
-integer. ``sat(x, lo, hi)`` clamps. Every narrowing is ``rne`` followed by
-``sat``.
+The RTL must be bit-exact against the reference model ``model/cse_model.py``.
+Two functions are used throughout. ``rne(x, n)`` shifts ``x`` right by ``n``
+bits and rounds to nearest, ties to even, for a signed or unsigned integer.
+``sat(x, lo, hi)`` clamps. Every narrowing is ``rne`` followed by ``sat``.
 
 .. code-block:: text
 
@@ -398,16 +397,16 @@ broadcast register (stage 0).
    * - 10
      - accumulator, and the shadow on a flagged word
 
-The multipliers are split by hand, so that each stage fits 889 ps at SS,
-0.63 V, 100 C with scan flops and 5% derate. The squares are split into 7-bit
-halves. The interpolation and the product are radix-4, where each pair of
-multiplier bits (fraction or weight) selects 0, 1, 2 or 3 times the
+The multipliers are split explicitly in the RTL, so that each stage fits 889
+ps at SS, 0.63 V, 100 C with scan flops and 5% derate. The squares are split
+into 7-bit halves. The interpolation and the product are radix-4, where each
+pair of multiplier bits (fraction or weight) selects 0, 1, 2 or 3 times the
 multiplicand (slope or charge). Three times the slope comes from the table
 package and three times the charge from a register of the tile. The product's
 tie correction is folded into its lowest digit. A miss zeroes the fraction in
 stage 5 and the value in stage 6, so its product comes out zero without a
-further select. The accumulate, with its match enable and end-of-pass swap,
-is a loop of one cycle and must stay in a single stage.
+further select. The accumulate, with its match enable and end-of-pass swap, is
+a loop of one cycle and must stay in a single stage.
 
 The feeder's stages are the input queue in ``cse_axis_in``, subtract, three
 multiply stages (nibble partial products, byte sums, final sum), reach test
@@ -474,8 +473,8 @@ A close because the replay runs dry needs no check of its own, since it
 happens only when the other bank is free for every word behind it. It does
 start a new table, though, so a head bound for the other bank also waits
 while the replay may run dry and four set ends are in flight between the head
-and the reach test. The rules need ``SEGMENTS_PER_BANK`` to be at least 2. A read and a write
-therefore never meet on one bank.
+and the reach test. The rules need ``SEGMENTS_PER_BANK`` to be at least 2.
+A read and a write therefore never meet on one bank.
 
 Throughput
 ----------
@@ -486,16 +485,16 @@ fills that time with its own particles, so the replay never pads, and since
 the fill bank closes as soon as the replay would run dry, the broadcast keeps
 pace with the input. With ``m_axis_tready`` high, in-reach sets of 38 or more
 particles therefore never stall the input, in any mix of sizes and with
-configuration words between them, and the workload measures 8 x 4D = 64 pairs
-a cycle.
+configuration words between them, and the workload gives 8 x 4D = 64 pairs
+a cycle (``bench_pairs_per_cycle`` of the clean build in ``runs/signoff.csv``).
 
 Shorter sets stall the input only while the replay pads for the flag spacing,
 which limits a long run of them to one set per 38 cycles. A workload of
 20-particle sets, for example, measured about 34.5 pairs a cycle
 (``runs/02-throughput-mixed-sets.rst``). That is a little above
 64 x 20 / 38 = 33.7, because the banks take the first sets ahead of the
-broadcast. The one other stall is a single cycle at the start of a run of
-one-particle sets.
+broadcast. We expect the one other stall to be a single cycle at the start of
+a run of one-particle sets, which no run record measures.
 
 Backpressure
 ------------
@@ -798,14 +797,15 @@ same -10 ps minimum as the neighbour inputs.
 
 ``rst_n`` comes from the strip's one distribution register over the longest
 routes of the top. With that register near the middle of the strip's north
-edge the farthest tile pins are 270 to 340 um of route away, which at about
-0.6 ps per um of buffered M4 and M5 costs up to 205 ps. With 65 ps of clock to
-output and first buffer and 40 ps between strip and tiles that is 310 ps, and
-the budget of 450 ps leaves room for detours and the strip's own reset load.
-The tile meets the remaining 409 ps with a reset tree of one port buffer and a
-leaf buffer for each part of the tile. ``tile_id`` is tied to constants at the
-top, so no transition arrives on it, and its small budget only keeps its
-static path through the point-position logic timed.
+edge we estimate the farthest tile pins at 270 to 340 um of route, which at
+about 0.6 ps per um of buffered M4 and M5 costs up to 205 ps. With 65 ps of
+clock to output and first buffer and 40 ps between strip and tiles that is 310
+ps, and the budget of 450 ps leaves room for detours and the strip's own reset
+load. The tile meets the remaining 409 ps with a reset tree of one port buffer
+and a leaf buffer for each part of the tile (sign-off of p6,
+``runs/10-tile-signoff.rst``). ``tile_id`` is tied to constants at the top, so
+no transition arrives on it, and its small budget only keeps its static path
+through the point-position logic timed.
 
 Cells, Vt and layers
 ====================
@@ -819,8 +819,8 @@ the supply mesh.
 Targets
 =======
 
-No layout has been built yet, so the table gives targets and the check that
-measures each, and no measured figure.
+The table gives the targets and the check that measures each. The measured
+figures are in the run records, not here.
 
 .. list-table::
    :header-rows: 1
