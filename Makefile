@@ -16,6 +16,7 @@ include $(sort $(wildcard mk/*.mk))
 help:
 	@echo "make ci          checks run on every landing (the README's test command)"
 	@echo "make signoff     every level from RTL to GDS, then sign-off and the project's own checks"
+	@echo "make release     make signoff with --record, sign-off at the release bars, then make handoff"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, with a manifest"
 	@echo "make cases       regenerate the bench's stimulus and expected beats from the model"
 	@echo "make lint        Verilator lint of both levels"

@@ -21,7 +21,7 @@ FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --platform-config $(PLATF
 FLOORPLAN_PENDING = $(if $(wildcard signoff/pending),--pending signoff/pending)
 FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
 
-.PHONY: ci signoff signoff-top-flow signoff-tile signoff-top signoff-checks lock floorplan-tile floorplan-top floorplan-bad-case ci-reset-sim ci-reset-sim-bad-case \
+.PHONY: ci release signoff-release signoff signoff-top-flow signoff-tile signoff-top signoff-checks lock floorplan-tile floorplan-top floorplan-bad-case ci-reset-sim ci-reset-sim-bad-case \
         ci-latency ci-latency-bad-case ci-vt-mix-bad-case ci-neighbour-routes-bad-case ci-pin-order-bad-case ci-scan-shift-tile ci-vt-mix-tile \
         ci-tile-function ci-top-function ci-tile-flow ci-tile-early ci-top-early ci-floorplan-tile ci-floorplan-bad-case
 
@@ -140,9 +140,10 @@ timed = start=$$(date +%s); $(1); step_status=$$?; \
 
 # The parts after the tile's flow can also run on their own: the tile's sign-off once the
 # tile is built, and the top's sign-off beside the own checks once the top is.
-# SIGNOFF_ARGS goes to both sign-off runs: --record for the run of record, and --release
-# as well for a release, whose bars also fail any open item.
+# SIGNOFF_ARGS goes to both sign-off runs (--record for the run of record). A release run
+# compares its figures with the record, so it can't record itself and runs after it.
 SIGNOFF_ARGS ?=
+SIGNOFF_RELEASE_OUT := $(BUILD)/signoff_release
 
 signoff: | $(BUILD)
 	@echo "$$(date -u +%FT%TZ) make signoff at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes') args $(SIGNOFF_ARGS)" >> $(SIGNOFF_TIMES)
@@ -165,6 +166,21 @@ signoff-tile: | $(BUILD)
 signoff-top: | $(BUILD)
 	@echo "$$(date -u +%FT%TZ) make signoff-top at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
 	@$(call timed,$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),signoff-cse)
+
+# Release: the run of record, the release bars on both levels, then the hand-off views
+release: | $(BUILD)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--record || status=1; \
+	$(MAKE) --no-print-directory signoff-release || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+signoff-release: | $(BUILD)
+	@echo "$$(date -u +%FT%TZ) make signoff-release at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
+	@status=0; \
+	$(call timed,$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(SIGNOFF_RELEASE_OUT)/cse_tile,release-cse_tile) || status=1; \
+	$(call timed,$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(SIGNOFF_RELEASE_OUT)/cse,release-cse) || status=1; \
+	exit $$status
 
 signoff-checks: | $(BUILD)
 	@echo "$$(date -u +%FT%TZ) make signoff-checks at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)

@@ -96,7 +96,8 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (this is the test command, run by `.ci/run`) |
-| `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks; `SIGNOFF_ARGS='--record --release'` for a release |
+| `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks (`SIGNOFF_ARGS=--record` for the run of record) |
+| `make release` | `make signoff` with `--record`, then sign-off of both levels at the release bars (`make signoff-release`, into `build/signoff_release`) and `make handoff` |
 | `make signoff-tile`, `make signoff-top`, `make signoff-checks` | the parts of `make signoff` after the flows, each on its own |
 | `make handoff` | GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and mode SDCs of both levels, with a manifest |
 | `make cse_tile-place`, `make cse_tile-views` | the tile through placement, and its LEF and Liberty |
