@@ -12,6 +12,12 @@ newest_placed = $(firstword $(shell ls -t $(wildcard $(1)/3_place.odb $(1)/3_3_p
 CHECKS_TILE_ODB ?= $(call newest_placed,$(CHECKS_TILE_BASE))
 CHECKS_TOP_ODB ?= $(call newest_placed,$(CHECKS_TOP_BASE))
 
+# The Vt mix counts the newest layout: the routed database once a level has one, since the ECO
+# stage swaps cells to SLVT after placement, and the placed database in CI.
+newest_layout = $(firstword $(shell ls -t $(wildcard $(1)/6_final.odb $(1)/3_place.odb $(1)/3_3_place_gp.odb) 2> /dev/null))
+CHECKS_TILE_VT_ODB ?= $(call newest_layout,$(CHECKS_TILE_BASE))
+CHECKS_TOP_VT_ODB ?= $(call newest_layout,$(CHECKS_TOP_BASE))
+
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift_sim.py
 SCAN_SHIFT_OUT ?= $(CHECKS_OUT)/scan_shift
 LATENCY = $(PYTHON) scripts/latency.py
@@ -69,17 +75,19 @@ latency-bad-case: | $(BUILD)
 	@grep -q "^LATENCY FAIL row 0 [0-9]* cycles, row 1 [0-9]* cycles .* limit 6," $(CHECKS_OUT)/latency_bad_case.log
 	@echo "PASS  the latency check failed its bad case"
 
-# Threshold voltage mix of the placed databases
+# Threshold voltage mix of the newest layouts
 vt-mix-tile: | $(BUILD)
-	@test -n "$(CHECKS_TILE_ODB)" || { echo "VT MIX FAIL no placed database in $(CHECKS_TILE_BASE)"; exit 1; }
+	@test -n "$(CHECKS_TILE_VT_ODB)" || { echo "VT MIX FAIL no placed or routed database in $(CHECKS_TILE_BASE)"; exit 1; }
 	mkdir -p $(CHECKS_OUT)/vt_mix
-	ODB_FILE=$(CHECKS_TILE_ODB) DEF_FILE=$(CHECKS_OUT)/vt_mix/cse_tile.def $(WRITE_DEF) > $(CHECKS_OUT)/vt_mix/cse_tile.def.log
+	@echo "vt mix tile: $(CHECKS_TILE_VT_ODB)"
+	ODB_FILE=$(CHECKS_TILE_VT_ODB) DEF_FILE=$(CHECKS_OUT)/vt_mix/cse_tile.def $(WRITE_DEF) > $(CHECKS_OUT)/vt_mix/cse_tile.def.log
 	$(VT_MIX) --level tile $(CHECKS_OUT)/vt_mix/cse_tile.def
 
 vt-mix-top: | $(BUILD)
-	@test -n "$(CHECKS_TOP_ODB)" || { echo "VT MIX FAIL no placed database in $(CHECKS_TOP_BASE)"; exit 1; }
+	@test -n "$(CHECKS_TOP_VT_ODB)" || { echo "VT MIX FAIL no placed or routed database in $(CHECKS_TOP_BASE)"; exit 1; }
 	mkdir -p $(CHECKS_OUT)/vt_mix
-	ODB_FILE=$(CHECKS_TOP_ODB) DEF_FILE=$(CHECKS_OUT)/vt_mix/cse.def $(WRITE_DEF) > $(CHECKS_OUT)/vt_mix/cse.def.log
+	@echo "vt mix top: $(CHECKS_TOP_VT_ODB)"
+	ODB_FILE=$(CHECKS_TOP_VT_ODB) DEF_FILE=$(CHECKS_OUT)/vt_mix/cse.def $(WRITE_DEF) > $(CHECKS_OUT)/vt_mix/cse.def.log
 	$(VT_MIX) --level top $(CHECKS_MACROS) $(CHECKS_OUT)/vt_mix/cse.def
 
 vt-mix-bad-case: | $(BUILD)
