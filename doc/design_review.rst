@@ -2,11 +2,10 @@
 Avulsion-CSE design review
 ===========================
 
-The plan was read against the requirements by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it step by step, and nothing was run at review time. A second
-set of cases was found the same way. Every fix below is part of
-``doc/specification.rst``. Bench runs are named by their plusargs.
+The plan was read against the requirements, and concrete cases were worked
+through it step by step. Nothing was run for the review. Findings reported
+twice were merged. Every fix below is part of ``doc/specification.rst``.
+Bench runs are named by their plusargs.
 
 The status of each row names the run it rests on. The clean build is tile p6
 and top r3d (``runs/14-clean-build.rst``), in which both levels give SIGNOFF
@@ -21,11 +20,10 @@ catches 29 of 30 over all modules and 20 of 20 in control logic
 reset-sim``) passes in the own checks of the clean build.
 
 Row T1 comes from a throughput measurement on the RTL
-(``runs/02-throughput-mixed-sets.rst``), not from a review. Its fix changed
-the architecture, so the plan was read again in the same way. A reviewer who
-had no part in it read only the requirements, the specification and the
-interface and worked cases through them cycle by cycle, and nothing was run
-for that review either. Rows S1 and S2 are its findings.
+(``runs/02-throughput-mixed-sets.rst``), not from the review. Its fix changed
+the architecture, so the requirements, the specification and the interface
+were read again in the same way, with cases worked through them cycle by
+cycle and nothing run. Rows S1 and S2 are the findings of that reading.
 
 .. list-table::
    :header-rows: 1

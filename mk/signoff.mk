@@ -167,14 +167,51 @@ signoff-top: | $(BUILD)
 	@echo "$$(date -u +%FT%TZ) make signoff-top at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
 	@$(call timed,$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),signoff-cse)
 
-# Release: the run of record, the release bars on both levels, then the hand-off views
+# Release: the run of record, the release bars on both levels, then the hand-off views.
+# After the tile's flow and views, two branches run side by side, each part as soon as its
+# inputs exist: the tile's record run and then its release run, beside the top's flow; once the
+# top is built, the top's record run beside the own checks and the hand-off; then the top's
+# release run. A release run compares its figures with the record (runs/signoff.csv), so it
+# follows its level's record run. Threads: top flow 8 with tile sign-off 6; then top sign-off 8
+# with the own checks and the hand-off, which use one or two each.
+RELEASE_PARTS := release-tile-record release-tile-bars release-top-flow release-top-record \
+  release-checks release-handoff release-top-bars
+
 release: | $(BUILD)
+	@echo "$$(date -u +%FT%TZ) make release at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
+	@$(call timed,$(MAKE) --no-print-directory cse_tile-final,cse_tile-final)
+	@$(call timed,$(MAKE) --no-print-directory -j 3 cse_tile-derated-views,cse_tile-views)
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--record || status=1; \
-	$(MAKE) --no-print-directory signoff-release || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 release-parts || status=1; \
+	echo "$$(date -u +%FT%TZ) make release end status $$status" >> $(SIGNOFF_TIMES); \
 	exit $$status
 
+.PHONY: release-parts $(RELEASE_PARTS)
+release-parts: release-tile-bars release-top-bars release-checks release-handoff
+
+release-tile-record:
+	@$(MAKE) --no-print-directory signoff-tile SIGNOFF_ARGS=--record
+
+release-tile-bars: release-tile-record
+	@$(call timed,$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(SIGNOFF_RELEASE_OUT)/cse_tile,release-cse_tile)
+
+release-top-flow:
+	@$(MAKE) --no-print-directory signoff-top-flow
+
+# The top's check 'levels' reads the tile's sign-off report, so the top's record run waits for it.
+release-top-record: release-top-flow release-tile-record
+	@$(MAKE) --no-print-directory signoff-top SIGNOFF_ARGS=--record
+
+release-checks: release-top-flow
+	@$(MAKE) --no-print-directory signoff-checks
+
+release-handoff: release-top-flow
+	@$(call timed,$(MAKE) --no-print-directory handoff,handoff)
+
+release-top-bars: release-top-record
+	@$(call timed,$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(SIGNOFF_RELEASE_OUT)/cse,release-cse)
+
+# The release bars alone, after a record run of both levels
 signoff-release: | $(BUILD)
 	@echo "$$(date -u +%FT%TZ) make signoff-release at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
 	@status=0; \
