@@ -248,11 +248,31 @@ Area is the placed instance area with taps, as the flow reports it.
      - 0
      - 3,354
      - ``14-clean-build.rst``
+   * - p6 (release)
+     - cse_tile
+     - ``make release`` at 9c84a04: detailed route, GDS, views, sign-off --record and --release (PASS)
+     - +15.6
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 4,860
+     - ``15-release.rst``
+   * - r4
+     - cse
+     - ``make release`` at 9c84a04: r3d's inputs with the ECO round's port margin; detailed route, ECO (5 cells to SLVT), GDS, sign-off --record and --release (PASS), every own check passes
+     - +12.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,354
+     - ``15-release.rst``
 
 Figures of p6, r1 and r2 from sign-off where it ran: the tile's slack is
 sign-off's, the top's setup is the flow's final report and its hold the
-flat timing check. The r3d final row is sign-off's throughout, with the
-cell area as sign-off reports it. The r3 global-route rows give the flow's
+flat timing check. The r3d final, p6 (release) and r4 rows are sign-off's
+throughout, with the cell area as sign-off reports it. The r3 global-route rows give the flow's
 repair table (worst slack and endpoint TNS) at the end of global route.
 
 Other records: ``01-tile-synthesis.rst`` (cell count and outline),

@@ -8,7 +8,7 @@ cse,exceptions,2
 cse,hold_slack_ns,0.009685
 cse,period_ns,0.889
 cse,power_mw,182.736
-cse,setup_slack_ns,0.000611
+cse,setup_slack_ns,0.012418
 cse,synth_cells,20239
 cse,timed_endpoints,14870
 cse,wire_length_um,202255
