@@ -7,76 +7,106 @@ the sums leave on a second 64-bit AXI4-Stream. It is one ASAP7 hard macro
 (`cse`) for 1.125 GHz, with eight copies of one hardened tile (`cse_tile`)
 in two rows above a south strip that holds the top's own logic and four SRAMs.
 
-![The routed top (r3d), M6 and M7: eight tiles above the strip, the clock trunk up the outer channels and the register tree in the strip](runs/cse_route.png)
+![The routed top of release 1.0 (run r4), M6 and M7: eight tiles above the strip, the clock trunk up the outer channels and the register tree in the strip](runs/cse_route.png)
 
-**Status: both levels give SIGNOFF PASS; the design is not yet signed off
-as a whole**, because one own check misses. A clean build from a fresh clone
-with an empty `build/` (tile p6 rebuilt, top r3d, `runs/14-clean-build.rst`)
-gives SIGNOFF PASS for the tile (27 checks) and for the top (29 checks, DRC
-and LVS among them). Every own check passes but flat timing, which misses by
-0.42 ps on one input port path (`m_axis_tready` to
-`u_streamer/skid_data[0]`, +0.6 ps by sign-off), because its port reference
-is the mean clock arrival over every register of both levels rather than
-sign-off's. It stays listed in `signoff/pending` with its cause and fix. The
-sign-off runs and own checks ran as the three parts of `make signoff` after
-the flow, not as one uninterrupted run. The tile's timing view is within
-20 ps of flat timing on every neighbour and feedthrough path (+14.95 ps at SS
-setup, +19.07 ps at FF hold), and rst_n and scan_en reach every tile through
-their own trees with edges of 10 to 17 ps (`runs/13-top-reset-tree.rst`).
-One top mutant survives and is listed. `runs/README.rst` lists every run.
+**Status: release 1.0, signed off.** One `make release` of commit 9c84a04
+from a fresh clone with an empty `build/` (tile p6, top r4,
+`runs/15-release.rst`) gives SIGNOFF PASS at both levels in the record runs
+(tile 27 checks, top 29 checks, DRC and LVS among them) and in the release
+runs (tile 28 checks, top 30 checks), and every own check passes with
+its bad case: flat timing across both levels, the tile model's accuracy, the
+neighbour routes, scan shift through all 36 chains of the whole routed
+netlist, the four-state reset simulation, latency, Vt mix, floorplan and pin
+order. `make handoff` built the views of both levels from the same
+databases. Nothing is left in `signoff/pending`. What remains weak is listed
+under Known weaknesses. `runs/README.rst` lists every run.
+
+## Release 1.0
+
+Release 1.0 is commit 9c84a04 (`runs/15-release.rst`). From a fresh clone of
+it, with `build/` empty (or a link to an empty folder), `make release`
+rebuilds it: both levels from RTL to GDS, sign-off of both levels with
+`--record` (which leaves `runs/signoff.csv` unchanged when the figures
+agree), the own checks, `make handoff` into `build/handoff`, and sign-off at
+the release bars into `build/signoff_release`. On a 15-core machine it took
+2 h 34 min; `build/signoff_times.txt` logs every part. The commits after
+9c84a04 change no RTL, constraint, flow or sign-off configuration file: they
+carry the record of this run (`runs/signoff.csv` with the top's new setup
+figure, `runs/15-release.rst`), documents, the pending list, and the
+`make power-corners` measurement with its CI bad case.
 
 ## Targets and measured results
 
-All figures come from the clean build: tile run p6 (rebuilt, identical to
-the first p6) and top run r3d, with `signoff run ... --record` at c76c274 for
-the top and 39970ff for the tile (`runs/signoff.csv`) and the own checks of
-`make signoff-checks` at c76c274. Function figures come from sign-off's bench,
-goals, coverage and mutant checks of those runs.
+All figures come from the release run at 9c84a04 (`runs/15-release.rst`):
+sign-off's record runs (`runs/signoff.csv`), the own checks of `make
+release`, and `make clock-arrival` on the same build. Function figures come
+from sign-off's bench, goals, coverage and mutant checks of those runs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 64 pair evaluations a cycle | 64.000, mixed sets of 38 to 1000 particles, no input stall | `+test=workload` |
-| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +15.6 ps, top +0.6 ps by sign-off; flat across both levels +15.59 ps inside tiles, +20.15 ps in the strip, -0.42 ps on one input port path | p6, r3d |
-| Hold at FF, 10 ps uncertainty | met | tile +12.1 ps, top +9.7 ps by sign-off; +9.69 ps flat | p6, r3d |
+| Throughput | 64 pair evaluations a cycle | 64.000, mixed sets of 38 to 1000 particles, no input stall | sign-off goals, `+test=workload` |
+| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +15.6 ps, top +12.4 ps by sign-off; flat across both levels +8.47 ps (ports), +15.59 ps inside tiles, +20.15 ps in the strip | p6, r4, `make flat-timing` |
+| Hold at FF, 10 ps uncertainty | met | tile +12.1 ps, top +9.7 ps by sign-off; +9.69 ps flat | p6, r4, `make flat-timing` |
 | Tile utilization | 58% | 57.8% placed, 61.3% routed | p6 |
-| Channels between tiles | at most 10 um | 9.94 um between columns, 9.99 um between rows | r3d, `make neighbour-routes` |
-| Clock insertion | at most 595 ps from the block pin | 426.6 ps at SS over every register and SRAM of both levels | r3d, `make flat-timing` |
-| Clock skew | 80 ps in a tile, 100 ps across the block | 24.8 ps in a tile at most, 74.2 ps across the block, at SS | r3d, `make flat-timing` |
-| Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p6, r3d |
-| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.44%; top 1.18% VDD and 1.04% VSS, fed at the bumps | p6, r3d |
-| Slew limit | Liberty's 320 ps | no pin over it at either level; rst_n and scan_en at the tiles 10 to 17 ps | p6, r3d, `make model-accuracy` |
-| Vt mix | SLVT at most 25% of cells | tile 0.0%, top 18.6%, routed | p6, r3d, `make vt-mix-*` |
+| Channels between tiles | at most 10 um | 9.94 um between columns, 9.99 um between rows | r4, `make neighbour-routes` |
+| Clock insertion | at most 595 ps from the block pin | 426.6 ps at SS to the latest SRAM clock pin, 401.3 ps to the latest flop | r4, `make flat-timing`, `make clock-arrival` |
+| Clock skew | 80 ps in a tile, 100 ps across the block | 24.8 ps in a tile at most; across the block 48.9 ps over the 29,565 flops, 74.2 ps with the SRAM clock pins, at SS | r4, `make flat-timing`, `make clock-arrival` |
+| Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p6, r4 |
+| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.44%; top 1.18% on VDD and 1.04% on VSS, fed at the bumps | p6, r4 |
+| Slew limit | Liberty's 320 ps | no pin over it at either level; rst_n and scan_en at the tiles 10 to 17 ps | p6, r4, `make model-accuracy` |
+| Vt mix | SLVT at most 25% of cells | tile 0.3%, top 15.6%, routed | p6, r4, `make vt-mix-*` |
 | Latency | at most 11 cycles from SRAM read to the last tile | 7 cycles, both rows | `make latency` |
-| Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.72 um against 14.99 um, no top-level cell | r3d, `make neighbour-routes` |
-| Tile model accuracy | within 20 ps of flat timing on every neighbour path | +14.95 ps at SS setup, +19.07 ps at FF hold, over 699 paths in both modes | r3d, `make model-accuracy` |
-| Scan | full scan, four chains a tile and four in the strip | 36 chains, 29,565 flops (tile chains 832, strip 735 to 736), shifted at 5 ns on the whole routed netlist | p6, r3d, `make scan-shift-*` |
-| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,953 routed (ceiling 52,000); top 18,681 logic cells synthesized, 284,201 over both levels | p6, r3d |
-| Coverage | 90% of lines and branches | top 99.7% / 99.6%, tile 100% / 100% | signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20 (one survivor, listed), tile 100% | signoff mutants |
+| Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.72 um against 14.99 um, no top-level cell | r4, `make neighbour-routes` |
+| Tile model accuracy | within 20 ps of flat timing on every neighbour path | +14.95 ps at SS setup, +19.07 ps at FF hold, over 699 paths in both modes | r4, `make model-accuracy` |
+| Scan | full scan, four chains a tile and four in the strip | 36 chains, 29,565 flops (tile chains 832, strip 735 to 736), shifted at 5 ns on the whole routed netlist | p6, r4, `make scan-shift-*` |
+| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,953 routed (ceiling 52,000); top 20,239 cells synthesized, 26,925 placed, 284,201 over both levels | p6, r4 |
+| Outline | tile 8,384 um2, top 106,534 um2 | 8,383.7 and 106,533.4 um2 | sign-off goals |
+| Coverage | 90% of lines and branches | top 99.7% / 99.6%, tile 100% / 100% | sign-off coverage |
+| Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20 (2 set aside by sign-off), tile 100% | sign-off mutants |
 
 `POINT_DEPTH` stays at 2 although the tile is larger than its cell estimate,
 because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.rst`).
 
 ## Known weaknesses
 
-- Flat timing misses by 0.42 ps on `m_axis_tready` to `u_streamer/skid_data[0]`
-  (listed). The path has +0.6 ps by sign-off and two hold buffers on the port;
-  the next top run needs a setup margin on the port paths in its ECO stage.
 - The tile view is within 1 ps of its 20 ps limit at FF hold
-  (`bcast_east_data[19]`), because `write_timing_model` fills each delay arc
-  from the late analysis, so the fast view's clock-to-output is late.
-- The block's own views, from `make handoff` on the clean build, are up to
+  (`bcast_east_data[19]`, +19.07 ps), because `write_timing_model` fills each
+  delay arc from the late analysis, so the fast view's clock-to-output is
+  late. A fix is to give the fast view the early clock-to-output, which
+  changes the top's input and needs the top rebuilt; it was not tried.
+- The block's own views, from `make handoff` on the release build, are up to
   49.4 ps optimistic at SS setup on the scan inputs of the upper tiles and
   16.9 ps at FF hold (`scan_out[28]`, 14.9 ps at `m_axis_tvalid`) against
-  flat timing; the stream inputs agree within 0.01 ps.
+  flat timing; the stream inputs agree within 0.01 ps. This is stated for
+  the integrator in `doc/integration.rst`; it is a measurement, not a limit.
+- The top's draw of mutants still holds `'shift | chain_valid[point]'`
+  stuck at 1 (`rtl/cse_tile.sv:323`, a tile's drain shift enable). Its
+  change is invisible at the top's ports, and sign-off 1.6d sets it aside
+  (2 set aside, 30 of 30 caught) rather than counting the bench as catching
+  it. The bench's own drain tile, checked every cycle against a model of the
+  shift rule, kills it at tile level and wherever the whole module carries
+  it; at the top three attempts did not reach it, since the bench may not
+  reach inside the design.
+- Flat timing counts the four SRAM clock pins among its "registers" (29,569
+  = 29,565 flops and 4 SRAMs), so its block skew of 74.2 ps at SS is from the
+  earliest flop to the latest SRAM; over the flops alone the skew is 48.9 ps
+  (`make clock-arrival`). Both are under the 100 ps limit.
+- The worst slew at the top is 313 ps at SS against Liberty's 320 ps
+  (`u_collector/_1655_/A`), passed by sign-off with little room.
 - Sign-off's electrical check does not see edges on nets held by case
   analysis, such as scan_en; the model accuracy report states the edge at
   every tile's rst_n and scan_en pin instead.
 - The reset and scan enable tree nets are marked as clock nets before global
   routing, only so that they take the clock layers (M5 to M7).
-- Any change in the ECO stage is followed by a whole detailed route of the
-  top (about 50 minutes).
-- One top mutant survives (listed); it is equivalent at the top's ports.
+- The ECO stage swaps threshold flavours on the routed database, which needs
+  no new routing; any other change in it is followed by a whole detailed
+  route of the top (about 27 minutes on the release machine).
+- `make handoff-accuracy`'s flat run reports 1,676 drivers without
+  parasitics. The count equals the 116 + 8 x 195 drivers with no net that
+  flat timing's parasitics check leaves out as dummy loads; the two lists
+  were not compared name by name.
+- Power at SS and FF (`make power-corners`) was measured after the release
+  run on the same build, from a later commit that adds the target.
 
 ## RTL freeze
 
@@ -97,9 +127,13 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 |---|---|
 | `make ci` | the checks of every landing (this is the test command, run by `.ci/run`) |
 | `make signoff` | every level from RTL to GDS, then sign-off and the project's own checks (`SIGNOFF_ARGS=--record` for the run of record) |
-| `make release` | `make signoff` with `--record`, then sign-off of both levels at the release bars (`make signoff-release`, into `build/signoff_release`) and `make handoff` |
+| `make release` | the release: both levels to GDS, sign-off of both with `--record`, the own checks, `make handoff`, then sign-off of both at the release bars into `build/signoff_release`, each part as soon as its inputs exist |
 | `make signoff-tile`, `make signoff-top`, `make signoff-checks` | the parts of `make signoff` after the flows, each on its own |
 | `make handoff` | GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and mode SDCs of both levels, with a manifest |
+| `make handoff-accuracy` | the block's Liberty against flat timing of both netlists at every port of `cse`, at SS setup and FF hold |
+| `make clock-arrival` | clock arrival from `clk` at SS, TT and FF: port registers by family, every flop, the SRAMs |
+| `make power-corners` | the workload's power of both levels at SS, TT and FF, one sign-off power run a corner |
+| `make cse-port-slack` | setup slack of every port of the routed top at SS, in both modes |
 | `make cse_tile-place`, `make cse_tile-views` | the tile through placement, and its LEF and Liberty |
 | `make cse-place`, `make cse-cts`, `make cse-route` | the top through placement, clock tree and routing, on the tile's views |
 | `make cse-eco`, `make cse-final`, `make cse-views` | the top's ECO round on the routed database (port-path margin by Vt swap, slew and setup repair), its GDS, and its LEF and Liberty |
