@@ -7,17 +7,18 @@ through it step by step. Nothing was run for the review. Findings reported
 twice were merged. Every fix below is part of ``doc/specification.rst``.
 Bench runs are named by their plusargs.
 
-The status of each row names the run it rests on. The clean build is tile p6
-and top r3d (``runs/14-clean-build.rst``), in which both levels give SIGNOFF
-PASS, all ten bench runs pass in sign-off's bench check, and the workload
-gives ``bench_pairs_per_cycle`` = 64 (``runs/signoff.csv``). Sign-off's
-coverage check gave 99.7% of the lines and 99.6% of the branches of the top in
-r1 (``runs/11-top-route-signoff.rst``) and all of the tile's in p6
-(``runs/10-tile-signoff.rst``). The top's mutant draw in the clean build
-catches 29 of 30 over all modules and 20 of 20 in control logic
-(``signoff/pending``), and the tile's run in p6 catches all of its mutants
-(``runs/10-tile-signoff.rst``). The four-state reset simulation (``make
-reset-sim``) passes in the own checks of the clean build.
+The status of each row names the run it rests on. The release run is one
+``make release`` of commit 9c84a04 from a fresh clone, tile p6 and top r4
+(``runs/15-release.rst``), in which both levels give SIGNOFF PASS in the
+record runs and at the release bars, all ten bench runs pass in sign-off's
+bench check, and the workload gives ``bench_pairs_per_cycle`` = 64
+(``runs/signoff.csv``). In it, sign-off's coverage check gives 99.7% of the
+lines and 99.6% of the branches of the top and all of the tile's; the top's
+mutant draw catches 30 of 30 over all modules and 20 of 20 in control logic,
+with 2 set aside by sign-off (one of them the drain shift enable mutant that
+the top's bench does not reach, README), and the tile's catches all of its
+mutants. The four-state reset simulation (``make reset-sim``) passes in the
+own checks of the release run.
 
 Row T1 comes from a throughput measurement on the RTL
 (``runs/02-throughput-mixed-sets.rst``), not from the review. Its fix changed
@@ -45,7 +46,7 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
        takes the write stage's copy. A configuration word closes an open set
        first, and the feeder's acceptance counts the words in flight.
      - ``+test=config_order``
-     - passes in the clean build
+     - passes in the release run
    * - R2
      - With scale 1.0, cutoff 2.0, u = (0, 0, 0) and point (3, 3, 1), r^2 = 19
        wraps to 3.0 and passes the cutoff squared of 4.0. The offset, the
@@ -54,7 +55,7 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - 17-bit offsets, the reach test on the full product, saturating squares
        and sum, cutoff squared clamped to 8.0, a stated legal range.
      - ``+test=formats``
-     - passes in the clean build
+     - passes in the release run
    * - R3
      - A tile that loads a new cutoff at its broadcast register rejects the
        previous pass's last particles. A swap without the flagged particle's
@@ -63,7 +64,7 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - The configuration word travels the tile pipeline. The shadow takes the
        accumulator plus the flagged particle's product.
      - ``+test=settings``
-     - passes in the clean build
+     - passes in the release run
    * - R4
      - A one-particle pass right after a 256-particle pass swaps into the
        first pass's drain and loses most of its results. Waiting for the whole
@@ -74,7 +75,7 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
        each of its set ends, flags spaced by padding, throughput measured at
        the ports.
      - ``+test=short_sets``, ``+test=workload``
-     - passes in the clean build
+     - passes in the release run
    * - R5
      - ``rst_n`` falls while ``s_axis_tvalid`` is high, and the registered
        ready accepts a word on the edge that clears the input buffer. A strip
@@ -83,7 +84,7 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - Ready and valid are low in every cycle of internal reset, and every
        unit gets its reset through the same number of registers.
      - ``+test=reset_input``, ``+test=reset_drain``
-     - passes in the clean build
+     - passes in the release run
    * - R6
      - A tile of 82 x 54 um at 58% leaves 0.099 um^2 a cell. 2,600 scan flops
        at 0.3645 um^2 leave 0.069 um^2 for each other cell, less than any gate.
@@ -101,7 +102,7 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
        only the segment that ends it carries a flag, so each set gives one
        result set.
      - ``+test=set_sizes``
-     - passes in the clean build
+     - passes in the release run
    * - R8
      - With only M1 and M2 rails and the M8/M9 mesh in the strip, the SRAMs'
        M4 supply pins are reached only by tall via stacks from M9. Two banks
@@ -110,13 +111,12 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - M5 straps with an M4 to M5 macro grid over every SRAM, M6 and M7
        straps in the strip, pad-shaped feed points, 0.5% and 2.5% split.
      - sign-off grid and ir checks, both levels
-     - grid and ir pass in the clean build, with every tile loaded with its
-       own run's power and the supplies fed at the bumps. The tile's drop is
-       0.44% (p6, ``runs/10-tile-signoff.rst``). The record of r3d gives no
-       drop figure. r1 had 2.72% and 3.30% with 1.6 um M8 and M9 straps, and
-       r2, with 2 um straps every 7.2 um as in r3d, had 0.91% on VDD and
-       1.04% on VSS (``runs/11-top-route-signoff.rst``,
-       ``runs/12-top-r2.rst``)
+     - grid and ir pass in the release run, with every tile loaded with its
+       own run's power and the supplies fed at the bumps: the tile's drop is
+       0.44% (p6) and the top's 1.18% on VDD and 1.04% on VSS (r4,
+       ``runs/15-release.rst``). r1 had 2.72% and 3.30% with 1.6 um M8 and
+       M9 straps (``runs/11-top-route-signoff.rst``), before the 2 um straps
+       every 7.2 um of r2 (``runs/12-top-r2.rst``)
    * - R9
      - With the order collector, bank, bank, streamer about 526 nets cross one
        result bank, which only M6 can carry.
@@ -125,8 +125,8 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
        and the same for the particle banks.
      - global and detailed route of the top, sign-off's routing check
      - the top's global route ends without overflow and its detailed route
-       with no violation, and sign-off's routing check passes (r3d,
-       ``runs/13-top-reset-tree.rst``, ``runs/14-clean-build.rst``)
+       with no violation, and sign-off's routing, DRC and LVS checks pass
+       (r4, ``runs/15-release.rst``)
    * - Case 1
      - With flags 16D + 5 apart, the west tile's next load overwrites the east
        tile's last result one cycle before it leaves the shadows, so each row
@@ -134,7 +134,7 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - high
      - Flag spacing 16D + 6.
      - ``+test=short_sets`` at the minimum spacing
-     - passes in the clean build
+     - passes in the release run
    * - Case 2
      - A tile timed against maximum budgets alone fails hold on a
        one-register hop at FF when its neighbour's clock is later, and the top
@@ -143,10 +143,9 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - Maximum and minimum budgets on every neighbour port, so hold cells sit
        inside the tiles.
      - the tile's hold at FF on its port budgets, the top's flat timing
-     - the tile meets hold at FF in sign-off (+12.1 ps, p6,
-       ``runs/10-tile-signoff.rst``), and flat timing of the clean build
-       across both levels gives +9.7 ps of hold at FF (r3d,
-       ``runs/14-clean-build.rst``)
+     - the tile meets hold at FF in sign-off (+12.1 ps, p6), and flat timing
+       of the release run across both levels gives +9.69 ps of hold at FF,
+       +79.6 ps on the tile-to-tile paths (r4, ``runs/15-release.rst``)
    * - Case 3
      - The top's IR analysis sees the tiles without their power, so the drop
        over the tile area reads as almost nothing.
@@ -155,21 +154,22 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
        analysis fails if a tile draws nothing.
      - the top's ir check with tile power
      - sign-off's top ir check loads every tile instance with the 16.76 mW of
-       the tile's own run (p6, ``runs/10-tile-signoff.rst``) and passes in
-       the clean build (r3d, ``runs/14-clean-build.rst``, which gives no drop
-       figure)
+       the tile's own run (p6) and passes in the release run at 1.18% on VDD
+       and 1.04% on VSS (r4, ``runs/15-release.rst``)
    * - Case 4
      - Port delays counted from the ``clk`` pin turn the top's 350 ps of
        insertion into a 350 ps hold requirement at FF on every input.
      - medium
      - Port delays count from the mean clock arrival at the port registers.
      - sign-off port budgets, both levels
-     - sign-off's whole timing run of the clean build passes every port
-       budget at both levels (top worst +0.6 ps on ``m_axis_tready``, r3d),
-       and the tree reaches the registers at 426.6 ps at most. Flat timing,
-       which takes the port reference over every register of both levels,
-       misses that one input path by 0.42 ps, and the miss is still open
-       (``runs/14-clean-build.rst``)
+     - sign-off's whole timing run of the release run passes every port
+       budget at both levels (top worst +12.4 ps on ``scan_out[26]``), and
+       flat timing, which takes the port reference over every flop of both
+       levels, gives +8.47 ps on the port paths; the tree reaches the
+       registers at 401.3 ps and the SRAMs at 426.6 ps at most (r4,
+       ``runs/15-release.rst``). r3d had missed flat timing by 0.42 ps on
+       ``m_axis_tready`` before the ECO round kept a setup margin on port
+       paths
    * - Case 5
      - A bank under replay that takes no word until its replay ends stalls a
        long in-reach stream at every bank switch, and the workload falls below
@@ -179,14 +179,14 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
        it reaches the write stage, and the next pass starts in the cycle after
        the previous pass's last item.
      - ``+test=workload``, ``+test=stalls +seed=1``
-     - passes in the clean build
+     - passes in the release run
    * - Case 6
      - Ready and valid cleared by the internal reset stay high in its first
        cycle, so a word is accepted on the edge that clears the input.
      - high
      - Both are cleared from the synchroniser's output, one edge earlier.
      - ``+test=reset_input``
-     - passes in the clean build
+     - passes in the release run
    * - T1
      - Sets of 300 in-reach particles measured 39.1 pairs a cycle. A bank
        closed at every set end, so the next set needed the bank that was
@@ -195,7 +195,7 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - A bank holds segments of up to four sets and closes when it is full,
        at its fourth set end or when the replay runs dry.
      - ``+test=workload`` (mixed set sizes)
-     - passes in the clean build, and scratch workloads of sets of 38 to
+     - passes in the release run, and scratch workloads of sets of 38 to
        1000 particles gave 64.000 (``runs/02-throughput-mixed-sets.rst``)
    * - S1
      - Sets of 38 or more, each closed by a configuration word that changes
@@ -209,7 +209,7 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
        set end into the closing bank, so the flag rides on the set's last
        particle.
      - ``+test=workload`` (two sets closed by configuration words)
-     - passes in the clean build. An aimed stream of sets of 38 to 77 is
+     - passes in the release run. An aimed stream of sets of 38 to 77 is
        longer than the bench's case memories, so it is not a bench run, and
        its scratch runs left no record
    * - S2
@@ -223,5 +223,5 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
        The specification now says that set ends are gated like survivors.
      - ``+test=stalls`` (``m_axis_tready`` held low for the first 3,000
        cycles, so admission waits)
-     - passes in the clean build. The exact case ran only in a scratch run,
+     - passes in the release run. The exact case ran only in a scratch run,
        which left no record

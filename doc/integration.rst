@@ -11,11 +11,12 @@ the top's own logic and four SRAMs. The ports and their behaviour are
 specified in ``doc/interface.rst``, and the design in
 ``doc/specification.rst``.
 
-In the clean build (tile p6, block r3d) both levels give SIGNOFF PASS. The
-project's flat timing check still misses by 0.42 ps on one input path
-(``m_axis_tready``), which ``signoff/pending`` lists, so the design is not
-yet signed off as a whole. Figures name the run that made them; "not
-measured" marks what no run of the clean build gave.
+This is release 1.0: one ``make release`` of commit 9c84a04 from a fresh
+clone (tile p6, block r4, ``runs/15-release.rst``) gives SIGNOFF PASS at both
+levels, in the record runs and at the release bars, and every check of the
+project's own passes. Every figure below names the run that made it; unless
+it says otherwise, that is the release run r4 with its tile p6, or a
+measurement taken afterwards on the same build folder.
 
 Four engines
 ============
@@ -42,7 +43,7 @@ below. Every signal pin is on the south edge, on M5, 0.24 um deep. The
 the result banks, so neither stream crosses the strip. The scan pins are
 spread along the whole edge.
 
-.. list-table:: Signal pins on the south edge, west to east (run r2)
+.. list-table:: Signal pins on the south edge, west to east, by the x of each pin's west edge (hand-off LEF of r4)
    :header-rows: 1
    :widths: 34 10 56
 
@@ -122,26 +123,51 @@ low.
      - SS
      - TT
      - FF
-   * - Mean arrival over every register of both levels (flat timing's port reference)
-     - 376.6 ps (r3d)
-     - not measured
-     - not measured
-   * - Insertion, latest register or SRAM clock pin of both levels
-     - 426.6 ps (r3d, flat timing)
-     - not measured
-     - 279.8 ps (r3d, flat timing)
-   * - Skew over every register of both levels
-     - 74.2 ps (r3d, flat timing)
-     - not measured
-     - 67.3 ps (r3d, flat timing)
+   * - Stream input port registers (``s_axis``, 68), earliest to latest
+     - 367.2 to 374.5 ps
+     - 274.5 to 281.9 ps
+     - 223.0 to 231.7 ps
+   * - Stream output port registers (``m_axis``, 133), earliest to latest
+     - 368.8 to 393.7 ps
+     - 276.3 to 301.1 ps
+     - 225.2 to 250.1 ps
+   * - Scan port registers (72), earliest to latest
+     - 363.7 to 396.6 ps
+     - 277.0 to 301.0 ps
+     - 225.5 to 248.1 ps
+   * - Every flop of both levels (29,565), earliest to latest
+     - 352.4 to 401.3 ps
+     - 262.3 to 307.2 ps
+     - 212.5 to 255.6 ps
+   * - Mean over every flop (the reference of the port budgets in flat timing)
+     - 376.6 ps
+     - 289.4 ps
+     - 240.9 ps
+   * - Skew over every flop
+     - 48.9 ps
+     - 44.9 ps
+     - 43.0 ps
+   * - SRAM clock pins (4), earliest to latest
+     - 381.7 to 426.6 ps
+     - 288.7 to 331.9 ps
+     - 236.0 to 279.8 ps
+   * - Insertion, latest clock pin of both levels (an SRAM)
+     - 426.6 ps
+     - 331.9 ps
+     - 279.8 ps
 
-Flat timing runs at SS and FF only, so the TT column is empty. Sign-off's
-port budgets count from the mean arrival that its own timing run sees, with
-the tile views standing for the tiles, which lies a few ps away from the flat
-figure above.
+These are the late rising-edge arrivals in ``func``, from ``make
+clock-arrival`` on r4: both routed netlists with their parasitics, each tile
+instance with the tile's SPEF, one corner a session. The SRAMs have typical
+models only, which the SS and FF sessions read, so their rows are estimates.
+Flat timing of r4 gives the same insertion (426.6 ps at SS, 279.8 ps at FF);
+its "block skew" of 74.2 ps at SS and 67.3 ps at FF counts the SRAM clock
+pins with the flops.
 
-Sign-off of r3d measured 350.7 ps of clock latency and 43.7 ps of skew over
-the top's own registers, and 16.3 ps of skew between the port registers. The
+Sign-off of r4 measured 350.7 ps of clock latency and 43.7 ps of skew over
+the top's own registers, and 16.0 ps of skew between the 205 port registers
+at SS (mean 350.7 ps), with the tile views standing for the tiles. Its port
+budgets count from that mean, a few ps from the flat figure above. The
 limits are 595 ps of insertion and 100 ps of skew across the block.
 
 The Liberty views contain the whole tree. They are written with the routed
@@ -224,7 +250,8 @@ overwritten. This gives the rule for the host.
 * Sets of 38 or more in-reach particles, in any mix and with configuration
   words between them, never stall the input while ``m_axis_tready`` is high.
   The bench measured 64.000 pairs a cycle on mixed sets of 38 to 1,000
-  particles (``+test=workload``, README).
+  particles (``+test=workload``), and sign-off's goal check of the release
+  run reads 64 (``bench_pairs_per_cycle``, ``runs/signoff.csv``).
 * A long run of shorter sets is taken at one set per 38 cycles, which is at
   most 29.6 million sets a second at 1.125 GHz. Sets of 20 particles measured
   34.5 pairs a cycle against 64 x 20 / 38 = 33.7, because the banks take the
@@ -244,7 +271,7 @@ The macro is full scan with 36 chains, each with its own ``scan_in`` and
 strip owns chains 32 to 35. ``clk`` is also the shift clock, and every point's
 clock gates open while ``scan_en`` is high.
 
-.. list-table:: Chains (runs p6 and r2)
+.. list-table:: Chains (runs p6 and r4)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -277,12 +304,13 @@ Power
 
 The macro has one supply, ``VDD``, and its ground, ``VSS``. Their pins are the
 M9 straps of the macro's mesh, 2 um wide and every 7.2 um for each rail, with
-M8 straps of the same pitch below them (r2). Signals stay on M1 to M7.
+M8 straps of the same pitch below them (r4). Signals stay on M1 to M7.
 
 The static drop limit is 3% per rail, shared as 0.5% in the tile and 2.5% at
 the top, because the drops of the two levels add. Sign-off measured 0.44% in
-the tile (p6) and 1.18% on ``VDD`` and 1.04% on ``VSS`` at the top (r3d), with
-each SRAM counted at 6 mW. The top's figures hold only for supplies fed from
+the tile (p6) and 1.18% on ``VDD`` and 1.04% on ``VSS`` at the top (r4), at
+the TT workload power, with every tile at its own run's 16.76 mW and each
+SRAM at its Liberty's power plus 6 mW. The top's figures hold only for supplies fed from
 bumps at the points that ``scripts/power_sources.tcl`` derives and
 ``signoff/cse.toml`` states. They are 16 um pads, in rows 28.89 um apart that
 take turns between the rails, 40 pads per rail. The drop in the chip's own
@@ -315,16 +343,38 @@ the drop run again with its own map.
      - TT
      - FF
    * - ``cse``, one engine
-     - not measured
-     - 182.7 mW (r3d)
-     - not measured
+     - 160.1 mW
+     - 182.7 mW
+     - 231.9 mW
+   * - of which the eight tiles
+     - 113.2 mW
+     - 134.1 mW
+     - 179.3 mW
+   * - of which the four SRAMs (estimate)
+     - 36.7 mW
+     - 36.7 mW
+     - 36.7 mW
    * - ``cse_tile``, one tile
-     - not measured
-     - 16.76 mW (p6)
-     - not measured
+     - 14.2 mW
+     - 16.8 mW
+     - 22.4 mW
+   * - leakage of one tile
+     - 0.47 mW
+     - 0.05 mW
+     - 0.03 mW
+
+Each figure is one sign-off power run (``make power-corners``) on the
+workload, at the signed-off period, with extracted parasitics, on the
+release build (p6 and r4), taken after the release run from the commit that
+adds the target. The TT figures equal those of the record runs. At the top,
+every tile counts at the tile's total of the same corner. The SRAMs have a
+typical model only, so their share is the same at every corner and is an
+estimate; so is the engine's total at SS and FF. The SS corner is the hot
+one, hence its leakage. The drop figures above are at TT; the drop was not
+analysed at SS or FF.
 
 The abstract obstructs M1 to M9 from x = 0.133 to 460.217 um and from
-y = 0 to 230.009 um (r2), so the chip routes nothing across the macro and
+y = 0 to 229.901 um (hand-off LEF of r4), so the chip routes nothing across the macro and
 reaches its supply only through the M9 pins from above.
 
 What the views leave out
@@ -345,10 +395,14 @@ What the views leave out
   view is optimistic for hold at the outputs.
 * ``make handoff-accuracy`` measures the block view against flat timing of
   both netlists at every port, as the slack from the view less the flat
-  slack. On the clean build (r3d) the view is up to 49.4 ps optimistic at SS
-  setup (``scan_in[19]``, the scan inputs of the upper tiles) and within
-  0.01 ps on the stream ports, and up to 16.9 ps optimistic at FF hold
-  (``scan_out[28]``; 14.9 ps at ``m_axis_tvalid``).
+  slack. On the release build (r4) the view is up to 49.4 ps optimistic at SS
+  setup (``scan_in[19]``, the scan inputs of the upper tiles), within
+  0.01 ps on the stream inputs and 0.5 ps on the stream outputs, and up to
+  16.9 ps optimistic at FF hold (``scan_out[28]``; ``m_axis_tdata`` 10.2 to
+  13.2 ps, ``m_axis_tvalid`` 14.9 ps, ``s_axis_tready`` 11.1 ps). At FF the
+  scan inputs are pessimistic by up to 19.6 ps (``scan_in[16]``). A chip that
+  times hold on the stream outputs from the fast view should keep about
+  15 ps of margin there.
 * The Liberty views hold the ``func`` mode only, with scalar check arcs at a
   sharp input edge, and no power or leakage. ``shift`` is timed from the
   netlist, the SPEF and the mode's SDC.
@@ -409,8 +463,9 @@ block is written on the tile's derated views.
 A mode file sets ``SIGNOFF_MODE`` and ``::clock_tree_built`` and sources the
 level's constraints in the order of ``signoff/LEVEL.toml``. A tool reads it
 with ``read_sdc`` after the netlist and the SPEF, because the port budgets
-count from the propagated clock. On the clean build the whole hand-off took 14.8
-minutes on two sessions at a time, and ``make handoff-accuracy`` 7.7 minutes.
+count from the propagated clock. In the release run the whole hand-off took 8.0
+minutes on two sessions at a time (29 files and the manifest, commit 9c84a04,
+work tree clean).
 
 Rebuilding
 ==========
