@@ -486,7 +486,7 @@ the fill bank closes as soon as the replay would run dry, the broadcast keeps
 pace with the input. With ``m_axis_tready`` high, in-reach sets of 38 or more
 particles therefore never stall the input, in any mix of sizes and with
 configuration words between them, and the workload gives 8 x 4D = 64 pairs
-a cycle (``bench_pairs_per_cycle`` of the clean build in ``runs/signoff.csv``).
+a cycle (``bench_pairs_per_cycle`` of the release run in ``runs/signoff.csv``).
 
 Shorter sets stall the input only while the replay pads for the flag spacing,
 which limits a long run of them to one set per 38 cycles. A workload of

@@ -9,6 +9,8 @@ in two rows above a south strip that holds the top's own logic and four SRAMs.
 
 ![The routed top of release 1.0 (run r4), M6 and M7: eight tiles above the strip, the clock trunk up the outer channels and the register tree in the strip](runs/cse_route.png)
 
+![The routed tile of release 1.0 (run p6), M2 to M6, with the cells of each of its eight points in their own colour](runs/cse_tile_route.png)
+
 **Status: release 1.0, signed off.** One `make release` of commit 9c84a04
 from a fresh clone with an empty `build/` (tile p6, top r4,
 `runs/15-release.rst`) gives SIGNOFF PASS at both levels in the record runs
