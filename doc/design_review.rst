@@ -113,7 +113,7 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - sign-off grid and ir checks, both levels
      - grid and ir pass in the release run, with every tile loaded with its
        own run's power and the supplies fed at the bumps: the tile's drop is
-       0.44% (p6) and the top's 1.18% on VDD and 1.04% on VSS (r4,
+       0.44% (p6) and the top's 1.175% on VDD and 1.04% on VSS, estimates because of the SRAMs' power (r4,
        ``runs/15-release.rst``). r1 had 2.72% and 3.30% with 1.6 um M8 and
        M9 straps (``runs/11-top-route-signoff.rst``), before the 2 um straps
        every 7.2 um of r2 (``runs/12-top-r2.rst``)
@@ -126,7 +126,9 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - global and detailed route of the top, sign-off's routing check
      - the top's global route ends without overflow and its detailed route
        with no violation, and sign-off's routing, DRC and LVS checks pass
-       (r4, ``runs/15-release.rst``)
+       (r4, ``runs/15-release.rst``, where the DRC deck ran on 226 of 1,128
+       windows and LVS traced metal to the cells' pins, since ASAP7 has no
+       LVS deck)
    * - Case 1
      - With flags 16D + 5 apart, the west tile's next load overwrites the east
        tile's last result one cycle before it leaves the shadows, so each row
@@ -154,8 +156,8 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
        analysis fails if a tile draws nothing.
      - the top's ir check with tile power
      - sign-off's top ir check loads every tile instance with the 16.76 mW of
-       the tile's own run (p6) and passes in the release run at 1.18% on VDD
-       and 1.04% on VSS (r4, ``runs/15-release.rst``)
+       the tile's own run (p6) and passes in the release run at 1.175% on VDD
+       and 1.04% on VSS (estimates, because of the SRAMs' power) (r4, ``runs/15-release.rst``)
    * - Case 4
      - Port delays counted from the ``clk`` pin turn the top's 350 ps of
        insertion into a 350 ps hold requirement at FF on every input.
@@ -164,8 +166,8 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - sign-off port budgets, both levels
      - sign-off's whole timing run of the release run passes every port
        budget at both levels (top worst +12.4 ps on ``scan_out[26]``), and
-       flat timing, which takes the port reference over every flop of both
-       levels, gives +8.47 ps on the port paths; the tree reaches the
+       flat timing, which takes the port reference over every flop and SRAM
+       clock pin of both levels, gives +8.47 ps on the port paths; the tree reaches the
        registers at 401.3 ps and the SRAMs at 426.6 ps at most (r4,
        ``runs/15-release.rst``). r3d had missed flat timing by 0.42 ps on
        ``m_axis_tready`` before the ECO round kept a setup margin on port

@@ -16,7 +16,8 @@ clone (tile p6, block r4, ``runs/15-release.rst``) gives SIGNOFF PASS at both
 levels, in the record runs and at the release bars, and every check of the
 project's own passes. Every figure below names the run that made it; unless
 it says otherwise, that is the release run r4 with its tile p6, or a
-measurement taken afterwards on the same build folder.
+measurement taken by hand on the same build folder beside the run's later
+parts.
 
 Four engines
 ============
@@ -139,7 +140,7 @@ low.
      - 352.4 to 401.3 ps
      - 262.3 to 307.2 ps
      - 212.5 to 255.6 ps
-   * - Mean over every flop (the reference of the port budgets in flat timing)
+   * - Mean over every flop
      - 376.6 ps
      - 289.4 ps
      - 240.9 ps
@@ -160,15 +161,19 @@ These are the late rising-edge arrivals in ``func``, from ``make
 clock-arrival`` on r4: both routed netlists with their parasitics, each tile
 instance with the tile's SPEF, one corner a session. The SRAMs have typical
 models only, which the SS and FF sessions read, so their rows are estimates.
-Flat timing of r4 gives the same insertion (426.6 ps at SS, 279.8 ps at FF);
-its "block skew" of 74.2 ps at SS and 67.3 ps at FF counts the SRAM clock
-pins with the flops.
+Flat timing of r4 gives the same insertion (426.6 ps at SS, 279.8 ps at FF).
+It counts the SRAM clock pins with the flops, which gives its block skew of
+74.2 ps at SS and 67.3 ps at FF, and takes the reference of the port budgets
+as the mean over both (376.6 ps at SS, 240.8 ps at FF).
 
 Sign-off of r4 measured 350.7 ps of clock latency and 43.7 ps of skew over
 the top's own registers, and 16.0 ps of skew between the 205 port registers
 at SS (mean 350.7 ps), with the tile views standing for the tiles. Its port
-budgets count from that mean, a few ps from the flat figure above. The
-limits are 595 ps of insertion and 100 ps of skew across the block.
+budgets count from that mean, which lies 26 ps earlier than flat timing's
+reference. We have not traced the difference. Sign-off reads the design
+with its own extraction and settings, and the port paths pass with either
+reference (+12.4 ps by sign-off, +8.47 ps flat). The limits are 595 ps of
+insertion and 100 ps of skew across the block.
 
 The Liberty views contain the whole tree. They are written with the routed
 tree and its extracted parasitics, with no source latency, so every arc counts
@@ -260,8 +265,9 @@ overwritten. This gives the rule for the host.
 Each set returns 32 beats, so at the shortest spacing the receiver must take
 32 beats in every 38 cycles to keep ``m_axis_tready`` from stalling the input.
 A pass over N particles holds the broadcast for N cycles plus its
-configuration and flag words, and the first particle reaches the last tile's
-accumulator 17 cycles after its bank read.
+configuration and flag words. The first particle reaches the last tile's
+broadcast register 7 cycles after its bank read (``make latency``) and its
+accumulator ten cycles later (the specification's tile stages).
 
 Scan
 ====
@@ -308,9 +314,10 @@ M8 straps of the same pitch below them (r4). Signals stay on M1 to M7.
 
 The static drop limit is 3% per rail, shared as 0.5% in the tile and 2.5% at
 the top, because the drops of the two levels add. Sign-off measured 0.44% in
-the tile (p6) and 1.18% on ``VDD`` and 1.04% on ``VSS`` at the top (r4), at
+the tile (p6) and 1.175% on ``VDD`` and 1.04% on ``VSS`` at the top (r4), at
 the TT workload power, with every tile at its own run's 16.76 mW and each
-SRAM at its Liberty's power plus 6 mW. The top's figures hold only for supplies fed from
+SRAM at its Liberty's power plus 6 mW. The SRAMs' share makes the top's drop
+an estimate. The top's figures hold only for supplies fed from
 bumps at the points that ``scripts/power_sources.tcl`` derives and
 ``signoff/cse.toml`` states. They are 16 um pads, in rows 28.89 um apart that
 take turns between the rails, 40 pads per rail. The drop in the chip's own
@@ -365,13 +372,13 @@ the drop run again with its own map.
 
 Each figure is one sign-off power run (``make power-corners``) on the
 workload, at the signed-off period, with extracted parasitics, on the
-release build (p6 and r4), taken after the release run from the commit that
-adds the target. The TT figures equal those of the record runs. At the top,
-every tile counts at the tile's total of the same corner. The SRAMs have a
-typical model only, so their share is the same at every corner and is an
-estimate; so is the engine's total at SS and FF. The SS corner is the hot
-one, hence its leakage. The drop figures above are at TT; the drop was not
-analysed at SS or FF.
+release build (p6 and r4), taken by hand from the commit that adds the
+target. The TT figures equal those of the record runs. At the top, every
+tile counts at the tile's total of the same corner. The SRAMs count with
+their Liberty's typical power plus a set 6 mW each, the same at every
+corner, so their share and every total of the engine are estimates. The SS
+corner is the hot one, which explains its leakage. The drop figures above
+are at TT, and the drop was not analysed at SS or FF.
 
 The abstract obstructs M1 to M9 from x = 0.133 to 460.217 um and from
 y = 0 to 229.901 um (hand-off LEF of r4), so the chip routes nothing across the macro and
@@ -387,12 +394,14 @@ What the views leave out
   tile, so the block view's arcs into and out of a tile (the scan pins of
   chains 0 to 31) rest on an abstract and are estimates. The tile view's
   checks are scalars at a sharp edge, while the long routes to the upper
-  tiles' ``scan_in`` pins arrive with a slow edge, so the block view is
-  optimistic at SS on those ports.
+  tiles' ``scan_in`` pins arrive with a slow edge. We take this to be why
+  the block view is optimistic at SS on those ports (measured below, not
+  shown arc by arc).
 * A Liberty delay arc holds one table for each transition, and
   ``write_timing_model`` fills it from the late analysis. At FF the view's
-  earliest clock-to-output is therefore later than the block's own, and the
-  view is optimistic for hold at the outputs.
+  earliest clock-to-output is then later than the block's own. We take this
+  to be why the view is optimistic for hold at the outputs (measured below,
+  not shown arc by arc).
 * ``make handoff-accuracy`` measures the block view against flat timing of
   both netlists at every port, as the slack from the view less the flat
   slack. On the release build (r4) the view is up to 49.4 ps optimistic at SS

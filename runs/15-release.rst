@@ -20,15 +20,21 @@ route picture are identical to p6's.
 An earlier release build of 36ec9a4, whose design inputs are the same, ran
 the parts of ``make release`` one after another, some started by hand, and
 got as far as the top's record run. The machine was replaced during that run
-and the build folder was lost with it. Its figures up to there are the same
-as this run's. ``make release`` now runs its parts side by side as their
+and the build folder was lost with it. The figures we read during that run
+(tile sign-off, the top's ECO round, flat timing, model accuracy and the
+hand-off) were the same as this run's, but none of its outputs are kept. ``make release`` now runs its parts side by side as their
 inputs allow (9c84a04).
 
-After the run we ran four measurements by hand on the same build folder:
-``make handoff-accuracy``, ``make cse-port-slack`` and ``make clock-arrival``
-at 9c84a04, and ``make power-corners`` from a second clone of ba82519 (the
-commit that adds it) with its ``build/`` linked to the same folder. We also
-redrew the route pictures (``make cse-route-image``, ``make
+We ran four measurements by hand on the same build folder, beside the
+later parts of ``make release`` (from 18:16 to 19:15, during the top's flow
+and its two sign-off runs): ``make handoff-accuracy``, ``make
+cse-port-slack`` and ``make clock-arrival`` at 9c84a04, and ``make
+power-corners`` from a second clone of ba82519 (the commit that adds it)
+with its ``build/`` linked to the same folder. They shared the machine with
+the run, so the wall times below are not those of an idle machine.
+``make handoff-accuracy`` depends on ``make handoff``, which found every
+file unchanged and wrote ``MANIFEST.csv`` again with the same content. We
+also redrew the route pictures (``make cse-route-image``, ``make
 cse_tile-image-route``). Both are byte-identical to ``runs/cse_route.png`` and
 ``runs/cse_tile_route.png``, so the pictures in this folder are this run's.
 
@@ -223,13 +229,18 @@ Worst five paths (sign-off, func mode)
 
 The ``m_axis_tready`` paths that led r3d's list (+0.6 to +18.8 ps) now start
 at +44.6 ps. The top's worst setup path is now the scan output of the upper
-tile r1c2 to the south edge, as in r3d (+12.4 ps in both).
+tile r1c2 (``scan_out[26]``, +12.4 ps), which came second in r3d at the same
+slack.
 
 Sign-off's other figures of r4: clock latency 350.7 ps, skew 43.7 ps over the
 top's registers, port skew 16.0 ps at SS, clock slew 52.5 ps at TT, worst data
-slew 313 ps at SS against 320 ps (``u_collector/_1655_/A``), drop 1.18% on
-VDD and 1.04% on VSS, power 182.7 mW at TT, DRC 0 on 226 windows, LVS clean
-(0 shorts, 0 of 29,454 nets open), coverage 99.72% / 99.58%, mutants 30 of
+slew 313 ps at SS against 320 ps (``u_collector/_1655_/A``), drop 1.175% on
+VDD and 1.04% on VSS, power 182.7 mW at TT (drop and power are estimates,
+since the SRAMs count with their Liberty's power plus a set figure), DRC 0
+on 226 of 1,128 windows (324,791 markers in 18 rules that stock blocks break
+too are not judged), LVS with 0 shorts and 0 of 29,454 nets open (ASAP7 has
+no LVS deck, so the metal is traced to the cells' pins and no device is
+extracted, and the tiles are traced to their pins, not inside), coverage 99.72% / 99.58%, mutants 30 of
 30 and 20 of 20 with 2 set aside (the drain shift enable mutant that r3d's
 draw had left as its one survivor is one of them). Sign-off's note on them:
 
@@ -303,12 +314,13 @@ optimistic):
      - +0.30 to +5.73
      - +6.77 to +16.94
 
-The outputs are optimistic at FF hold by 10 to 17 ps because
-``write_timing_model`` fills each delay arc from the late analysis, so the fast
-view's clock-to-output is later than the block's earliest. The upper tiles'
-``scan_in`` pins are optimistic at SS setup because the tile view's check
-arcs are scalars at a sharp edge, while those long routes arrive with a slow
-edge. The integration notes state these figures; they are a measurement for
+At FF hold the stream outputs are optimistic by 10.2 to 14.9 ps and the
+scan outputs by 6.8 to 16.9 ps. We believe that ``write_timing_model`` fills
+each delay arc from the late analysis, which makes the fast view's
+clock-to-output later than the block's earliest, and that the upper tiles'
+``scan_in`` pins read optimistic at SS because the tile view's check arcs are
+scalars at a sharp edge while those long routes arrive with a slow edge.
+Neither cause was shown arc by arc. The integration notes state these figures; they are a measurement for
 the integrator, not a limit.
 
 Clock arrival from the ``clk`` pin
@@ -359,8 +371,9 @@ minutes each and the tile's about twelve.
 What this run leaves open
 -------------------------
 
-No target of the specification is missed and ``signoff/pending`` holds no
-row. What stays weak, with its figure from this run, is in the README's
+No target of the specification is missed. At 9c84a04 ``signoff/pending``
+held one row, the drain shift enable mutant, which left it after this run
+because sign-off set the mutant aside. What stays weak, with its figure from this run, is in the README's
 known weaknesses: the tile view's 19.07 ps at FF hold against the 20 ps
 limit, the block view's optimism at its scan inputs (SS) and outputs (FF),
 the drain shift enable mutant that sign-off set aside and the top's bench

@@ -7,7 +7,7 @@ the sums leave on a second 64-bit AXI4-Stream. It is one ASAP7 hard macro
 (`cse`) for 1.125 GHz, with eight copies of one hardened tile (`cse_tile`)
 in two rows above a south strip that holds the top's own logic and four SRAMs.
 
-![The routed top of release 1.0 (run r4), M6 and M7: eight tiles above the strip, the clock trunk up the outer channels and the register tree in the strip](runs/cse_route.png)
+![The routed top of release 1.0 (run r4), M6 and M7: eight tiles above the strip, the clock trunk along the strip with its branches up the outer channels, and the register tree in the strip](runs/cse_route.png)
 
 ![The routed tile of release 1.0 (run p6), M2 to M6, with the cells of each of its eight points in their own colour](runs/cse_tile_route.png)
 
@@ -15,13 +15,19 @@ in two rows above a south strip that holds the top's own logic and four SRAMs.
 from a fresh clone with an empty `build/` (tile p6, top r4,
 `runs/15-release.rst`) gives SIGNOFF PASS at both levels in the record runs
 (tile 27 checks, top 29 checks, DRC and LVS among them) and in the release
-runs (tile 28 checks, top 30 checks), and every own check passes with
-its bad case: flat timing across both levels, the tile model's accuracy, the
+runs (tile 28 checks, top 30 checks). Every own check passes in the same
+run: flat timing across both levels, the tile model's accuracy, the
 neighbour routes, scan shift through all 36 chains of the whole routed
 netlist, the four-state reset simulation, latency, Vt mix, floorplan and pin
-order. `make handoff` built the views of both levels from the same
-databases. Nothing is left in `signoff/pending`. What remains weak is listed
-under Known weaknesses. `runs/README.rst` lists every run.
+order. The bad cases of scan shift, flat timing, model accuracy, neighbour
+routes and pin order failed as they must in that run, and the others fail in
+CI. `make handoff` built the views of both levels from the same databases.
+The one row that `signoff/pending` held at 9c84a04 (a mutant that the top's
+bench does not catch) left it after the run, because sign-off set the mutant
+aside, and it is now under Known weaknesses. ASAP7 has no LVS deck, so
+sign-off's LVS traces the metal to the cells' pins without extracting
+devices, and its DRC deck runs on a drawn sample of windows (226 of 1,128 at
+the top, 36 of 88 in the tile). `runs/README.rst` lists every run.
 
 ## Release 1.0
 
@@ -54,14 +60,14 @@ from sign-off's bench, goals, coverage and mutant checks of those runs.
 | Clock insertion | at most 595 ps from the block pin | 426.6 ps at SS to the latest SRAM clock pin, 401.3 ps to the latest flop | r4, `make flat-timing`, `make clock-arrival` |
 | Clock skew | 80 ps in a tile, 100 ps across the block | 24.8 ps in a tile at most; across the block 48.9 ps over the 29,565 flops, 74.2 ps with the SRAM clock pins, at SS | r4, `make flat-timing`, `make clock-arrival` |
 | Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p6, r4 |
-| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.44%; top 1.18% on VDD and 1.04% on VSS, fed at the bumps | p6, r4 |
+| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.44%, top 1.175% on VDD and 1.04% on VSS, fed at the bumps (estimates, as the SRAMs' power is only their Liberty's plus a set figure) | p6, r4 |
 | Slew limit | Liberty's 320 ps | no pin over it at either level; rst_n and scan_en at the tiles 10 to 17 ps | p6, r4, `make model-accuracy` |
 | Vt mix | SLVT at most 25% of cells | tile 0.3%, top 15.6%, routed | p6, r4, `make vt-mix-*` |
 | Latency | at most 11 cycles from SRAM read to the last tile | 7 cycles, both rows | `make latency` |
 | Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.72 um against 14.99 um, no top-level cell | r4, `make neighbour-routes` |
 | Tile model accuracy | within 20 ps of flat timing on every neighbour path | +14.95 ps at SS setup, +19.07 ps at FF hold, over 699 paths in both modes | r4, `make model-accuracy` |
 | Scan | full scan, four chains a tile and four in the strip | 36 chains, 29,565 flops (tile chains 832, strip 735 to 736), shifted at 5 ns on the whole routed netlist | p6, r4, `make scan-shift-*` |
-| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,953 routed (ceiling 52,000); top 20,239 cells synthesized, 26,925 placed, 284,201 over both levels | p6, r4 |
+| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,953 placed, 33,190 without buffers and ties (sign-off's ceiling 78,000, 52,000 planned); top 26,925 placed, 18,681 without buffers and ties (ceiling 42,000, 28,000 planned) | p6, r4, sign-off size |
 | Outline | tile 8,384 um2, top 106,534 um2 | 8,383.7 and 106,533.4 um2 | sign-off goals |
 | Coverage | 90% of lines and branches | top 99.7% / 99.6%, tile 100% / 100% | sign-off coverage |
 | Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20 (2 set aside by sign-off), tile 100% | sign-off mutants |
@@ -72,43 +78,47 @@ because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.
 ## Known weaknesses
 
 - The tile view is within 1 ps of its 20 ps limit at FF hold
-  (`bcast_east_data[19]`, +19.07 ps), because `write_timing_model` fills each
-  delay arc from the late analysis, so the fast view's clock-to-output is
-  late. A fix is to give the fast view the early clock-to-output, which
-  changes the top's input and needs the top rebuilt; it was not tried.
+  (`bcast_east_data[19]`, +19.07 ps). We believe the cause is that
+  `write_timing_model` fills each delay arc from the late analysis, which
+  makes the fast view's clock-to-output late, but no arc-by-arc comparison
+  has shown it. A fix is to give the fast view the early clock-to-output.
+  That changes the top's input and needs the top rebuilt, and it was not
+  tried.
 - The block's own views, from `make handoff` on the release build, are up to
   49.4 ps optimistic at SS setup on the scan inputs of the upper tiles and
   16.9 ps at FF hold (`scan_out[28]`, 14.9 ps at `m_axis_tvalid`) against
-  flat timing; the stream inputs agree within 0.01 ps. This is stated for
-  the integrator in `doc/integration.rst`; it is a measurement, not a limit.
+  flat timing, while the stream inputs agree within 0.01 ps. The integration
+  notes give these figures as a measurement for the integrator, not a limit.
 - The top's draw of mutants still holds `'shift | chain_valid[point]'`
   stuck at 1 (`rtl/cse_tile.sv:323`, a tile's drain shift enable). Its
   change is invisible at the top's ports, and sign-off 1.6d sets it aside
   (2 set aside, 30 of 30 caught) rather than counting the bench as catching
   it. The bench's own drain tile, checked every cycle against a model of the
   shift rule, kills it at tile level and wherever the whole module carries
-  it; at the top three attempts did not reach it, since the bench may not
-  reach inside the design.
+  it. At the top it stays uncaught, because sign-off's bench may not reach
+  inside the design.
 - Flat timing counts the four SRAM clock pins among its "registers" (29,569
   = 29,565 flops and 4 SRAMs), so its block skew of 74.2 ps at SS is from the
-  earliest flop to the latest SRAM; over the flops alone the skew is 48.9 ps
+  earliest flop to the latest SRAM. Over the flops alone the skew is 48.9 ps
   (`make clock-arrival`). Both are under the 100 ps limit.
 - The worst slew at the top is 313 ps at SS against Liberty's 320 ps
   (`u_collector/_1655_/A`), passed by sign-off with little room.
-- Sign-off's electrical check does not see edges on nets held by case
-  analysis, such as scan_en; the model accuracy report states the edge at
-  every tile's rst_n and scan_en pin instead.
+- Sign-off's electrical check passed r2 with scan_en edges of up to 885 ps
+  at the tiles, a net that its modes hold by case analysis
+  (`runs/13-top-reset-tree.rst`). The model accuracy report therefore states
+  the edge at every tile's rst_n and scan_en pin.
 - The reset and scan enable tree nets are marked as clock nets before global
   routing, only so that they take the clock layers (M5 to M7).
 - The ECO stage swaps threshold flavours on the routed database, which needs
-  no new routing; any other change in it is followed by a whole detailed
+  no new routing. Any other change in it is followed by a whole detailed
   route of the top (about 27 minutes on the release machine).
 - `make handoff-accuracy`'s flat run reports 1,676 drivers without
   parasitics. The count equals the 116 + 8 x 195 drivers with no net that
-  flat timing's parasitics check leaves out as dummy loads; the two lists
+  flat timing's parasitics check leaves out as dummy loads, but the two lists
   were not compared name by name.
-- Power at SS and FF (`make power-corners`) was measured after the release
-  run on the same build, from a later commit that adds the target.
+- Power at SS and FF (`make power-corners`) was measured by hand on the
+  release build, beside the run's later parts, from a later commit that adds
+  the target.
 
 ## RTL freeze
 
