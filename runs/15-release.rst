@@ -1,5 +1,5 @@
 Release 1.0: one ``make release`` from a fresh clone (tile p6, top r4)
-=====================================================================
+======================================================================
 
 We cloned the repository at 9c84a04 into a new folder, made ``build/`` a link
 to an empty cache folder and ran ``make release`` once, on a machine with 15
