@@ -170,9 +170,10 @@ Sign-off of r4 measured 350.7 ps of clock latency and 43.7 ps of skew over
 the top's own registers, and 16.0 ps of skew between the 205 port registers
 at SS (mean 350.7 ps), with the tile views standing for the tiles. Its port
 budgets count from that mean, which lies 26 ps earlier than flat timing's
-reference. We have not traced the difference. Sign-off reads the design
-with its own extraction and settings, and the port paths pass with either
-reference (+12.4 ps by sign-off, +8.47 ps flat). The limits are 595 ps of
+reference. We have not traced the difference. It is not the extraction,
+because ``make clock-arrival`` on sign-off's own SS parasitics gives the
+same arrivals to 0.01 ps. The port paths pass with either reference
+(+12.4 ps by sign-off, +8.47 ps flat). The limits are 595 ps of
 insertion and 100 ps of skew across the block.
 
 The Liberty views contain the whole tree. They are written with the routed

@@ -345,7 +345,13 @@ tile instance with the tile's SPEF, late rising edge in func mode, ps):
    ff      sram             4   236.03   279.82   248.90    43.79
    insertion: ss 426.58, tt 331.92, ff 279.82 ps at u_result_ram_b/u_ram/clk
 
-The integration notes carry the whole table.
+The integration notes carry the whole table. Sign-off's own timing run
+puts the mean of the 205 port registers at 350.7 ps at SS, while this table
+has the stream port registers at 371.1 and 385.6 ps on average. We ran
+``make clock-arrival`` once more with ``CLOCK_TOP_SPEF`` set to sign-off's
+own SS extraction, into a scratch folder, and got the same figures to
+0.01 ps, so the difference does not come from the parasitics. Its cause was
+not traced further.
 
 Workload power per corner
 -------------------------
