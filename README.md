@@ -32,8 +32,8 @@ the top, 36 of 88 in the tile). `runs/README.rst` lists every run.
 ## Release 1.0
 
 Release 1.0 is commit 9c84a04 (`runs/15-release.rst`). From a fresh clone of
-it, with `build/` empty (or a link to an empty folder), `make release`
-rebuilds it: both levels from RTL to GDS, sign-off of both levels with
+it or of a later commit, with `build/` empty (or a link to an empty folder),
+`make release` rebuilds it: both levels from RTL to GDS, sign-off of both levels with
 `--record` (which leaves `runs/signoff.csv` unchanged when the figures
 agree), the own checks, `make handoff` into `build/handoff`, and sign-off at
 the release bars into `build/signoff_release`. On a 15-core machine it took
