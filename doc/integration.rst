@@ -163,17 +163,12 @@ instance with the tile's SPEF, one corner a session. The SRAMs have typical
 models only, which the SS and FF sessions read, so their rows are estimates.
 Flat timing of r4 gives the same insertion (426.6 ps at SS, 279.8 ps at FF).
 It counts the SRAM clock pins with the flops, which gives its block skew of
-74.2 ps at SS and 67.3 ps at FF, and takes the reference of the port budgets
-as the mean over both (376.6 ps at SS, 240.8 ps at FF).
+74.2 ps at SS and 67.3 ps at FF. Its mean late arrival over both (376.6 ps
+at SS, 240.8 ps at FF) is not the reference of the port budgets, which the
+next subsection gives.
 
-Sign-off of r4 measured 350.7 ps of clock latency and 43.7 ps of skew over
-the top's own registers, and 16.0 ps of skew between the 205 port registers
-at SS (mean 350.7 ps), with the tile views standing for the tiles. Its port
-budgets count from that mean, which lies 26 ps earlier than flat timing's
-reference. We have not traced the difference. It is not the extraction,
-because ``make clock-arrival`` on sign-off's own SS parasitics gives the
-same arrivals to 0.01 ps. The port paths pass with either reference
-(+12.4 ps by sign-off, +8.47 ps flat). The limits are 595 ps of
+Sign-off of r4 measured 43.7 ps of skew over the top's own registers at SS,
+with the tile views standing for the tiles. The limits are 595 ps of
 insertion and 100 ps of skew across the block.
 
 The Liberty views contain the whole tree. They are written with the routed
@@ -183,16 +178,119 @@ carries ``min_clock_tree_path`` and ``max_clock_tree_path`` values, which the
 chip's clock tree can balance against. The chip adds its own source latency,
 uncertainty and on-chip variation.
 
+Reference of the port budgets
+-----------------------------
+
+The port budgets do not count from the ``clk`` pin but from the clock pin of
+one register. ``at_mean_arrival`` in the constraints takes the middle of the
+early and the late arrival at every register that it counts, picks the
+register whose middle lies nearest to their mean, and makes its clock pin the
+``-reference_pin`` of every port delay. The timer then counts each maximum
+delay from the late arrival at that pin and each minimum delay from the early
+one. Sign-off reads the top's database with the tile's view, and in that
+session ``at_mean_arrival`` leaves the blocks (the tiles and the SRAMs) out,
+so it counts the 2,941 flops of the strip alone.
+
+.. list-table:: Reference register at SS in ``func`` (``make port-reference`` on r4)
+   :header-rows: 1
+   :widths: 26 22 28 8 8 8
+
+   * - Session
+     - Registers counted
+     - Reference pin
+     - Early
+     - Late
+     - Middle
+   * - as sign-off reads the block (top database, tile view, OpenROAD)
+     - 2,941 strip flops
+     - ``u_config/reach_triple[2]$_SDFFE_PN0P_/CLK``
+     - 325.7 ps
+     - 375.7 ps
+     - 350.7 ps
+   * - flat (both netlists and parasitics, OpenSTA)
+     - 29,565 flops and 4 SRAM clock pins
+     - ``u_tile_r1c3/g_point[2].u_point/table_triple[6]$_DFF_P_/CLK``
+     - 325.0 ps
+     - 376.7 ps
+     - 350.9 ps
+
+Sign-off reports the middle (350.7 ps) as its clock arrival and latency, and
+its port skew of 16.0 ps is the distance of the farthest port register
+(``u_streamer/skid_data[50]``, 366.7 ps) from that middle. The clock arrival
+table above gives late arrivals, and its mean over every flop is 376.6 ps. The
+26 ps between the two figures is therefore 25.0 ps between the early and the
+late analysis at the reference register, which the 5% derates of the
+constraints open along the whole tree, and 0.9 ps from the flops that each
+mean takes in. Taken the same way, the two sessions agree within 1.1 ps,
+and the port paths pass on either reference (+12.4 ps by sign-off, +8.47 ps
+flat). The view session on sign-off's own SS extraction gives the same figures to
+0.01 ps, so the parasitics play no part.
+
+The arrivals above count from the ideal edge ahead of the ``BUFx4_ASAP7_75t_R``
+that the constraints put on every input. That driver brings the edge to the
+``clk`` pin at 23.5 ps (19.8 ps early), so sign-off's reference lies
+R = 352.3 ps after the late edge at the pin. Every stream uses this
+reference, whatever its own registers' arrival.
+
+.. list-table:: Stream budgets at SS setup, counted from R = 352.3 ps after the edge at ``clk``
+   :header-rows: 1
+   :widths: 34 18 20 28
+
+   * - Ports
+     - Budget
+     - Stream registers (late, flat)
+     - Delay at the macro's pins in a chip SDC
+   * - ``s_axis_tdata``, ``_tvalid``, ``_tuser``, ``_tlast``
+     - 400 ps input delay
+     - 367.2 to 374.5 ps
+     - output delay 136.7 ps
+   * - ``s_axis_tready``
+     - 400 ps output delay
+     - 369.9 ps
+     - input delay 841.3 ps
+   * - ``m_axis_tdata``, ``_tvalid``, ``_tlast``
+     - 355 ps output delay
+     - 368.8 to 393.3 ps
+     - input delay 886.3 ps
+   * - ``m_axis_tready``
+     - 355 ps input delay
+     - 368.8 to 393.7 ps
+     - output delay 181.7 ps
+
+A chip run that leaves the macro as a black box holds it to these budgets
+with delays at the macro's pins, counted from the edge at its ``clk`` pin.
+An input with budget B must reach the pin no later than R + B after that
+edge, which is an output delay of 889 - B - R against the next edge. An
+output with budget B leaves the chip B before the reference of the next
+cycle, which is an input delay of 889 - B + R against the launching edge.
+For example, the particles must reach ``s_axis_tdata`` by 752.3 ps after the
+edge at ``clk``. In OpenSTA the edge at the pin can be named with
+``-reference_pin``, as below for an instance ``u_cse`` (not run on a chip).
+
+.. code-block:: tcl
+
+   set_output_delay -clock clk -max 136.7 -reference_pin [get_pins u_cse/clk] \
+     [get_pins {u_cse/s_axis_tdata[*] u_cse/s_axis_tvalid u_cse/s_axis_tuser u_cse/s_axis_tlast}]
+
+With the Liberty views loaded these delays are not needed, because the check
+arcs already hold the reference. Note that the chip's own driver gives the
+pin another edge rate than the ``BUFx4``, which moves the tree's delays a
+little. We have not measured by how much. The minimum delays of 0 ps count
+from the early arrival at the same register (325.7 ps at SS, 305.9 ps after
+the early edge at ``clk``). ``make port-reference`` measures SS only, so the
+reference at FF, where hold is checked, is not given here.
+
 Port timing
 ===========
 
-The port budgets of the constraints count from the mean arrival of ``clk`` at
-the macro's port registers (``at_mean_arrival`` in ``constraints/cse.sdc``),
-not from the ``clk`` pin. A 400 ps input budget therefore lets the data reach
-the pin up to 400 ps after the clock edge reaches those registers, which is
-about 400 ps plus the mean arrival after the edge at ``clk``. The Liberty's
-check arcs give the exact requirement at each pin, so the chip times the
-macro with them and needs the budgets only for its own planning.
+The port budgets of the constraints count from the clock pin of one strip
+register that ``at_mean_arrival`` picks (``constraints/cse.sdc``), not from
+the ``clk`` pin: maximum delays from the late arrival there, minimum delays
+from the early one. A 400 ps input budget therefore lets the data reach the
+pin up to 752.3 ps after the edge at ``clk`` at SS (Reference of the port
+budgets, above). The Liberty's check arcs give the exact requirement at each
+pin, so the chip times the macro with them and needs the budgets only for its
+own planning.
 
 .. list-table:: Port budgets in ``func`` (889 ps)
    :header-rows: 1

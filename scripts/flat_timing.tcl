@@ -486,8 +486,9 @@ foreach pair $pairs {
 }
 
 # Register paths only from here, and scan_en
-# The port budgets count from a mean clock arrival that takes in the tiles' registers in this
-# run but not behind the tile views, so port paths would differ by that alone.
+# The port budgets count from the register that at_mean_arrival picks among the loaded ones,
+# which take in the tiles' registers in this run but not behind the tile views, so port paths
+# would differ by that alone.
 set_false_path -from [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
 set_false_path -to [all_outputs]
 
@@ -548,8 +549,8 @@ for {set index 0} {$index < [llength $batches]} {incr index} {
 
 # Scan enable
 # In shift mode the scan flops' SE pins are released again, so that scan_en is timed to them as
-# it is inside the tile view. Its port budget counts from a mean clock arrival that the view run
-# measures over other registers, so its slack is given as if the port switched at the clock
+# it is inside the tile view. Its port budget counts from a reference register that the view
+# run picks among other registers, so its slack is given as if the port switched at the clock
 # source.
 if {$mode eq "shift"} {
     foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
