@@ -853,6 +853,10 @@ figures are in the run records, not here.
    * - Tile model accuracy
      - within 20 ps of flat slack on every neighbour path
      - own script
+   * - Hand-off view accuracy
+     - view slack less flat slack at most +15 ps at SS setup and +5 ps at FF
+       hold, and at least -20 ps, in both modes
+     - own script
    * - Throughput
      - ``pairs_per_cycle`` at least 64
      - bench ``+test=workload``, sign-off goal
@@ -892,3 +896,11 @@ figures are in the run records, not here.
    * - Cells
      - 52,000 per tile, 28,000 top logic (ceilings)
      - sign-off
+
+The hand-off views are compared with flat timing of both netlists, the
+block's view at every port of ``cse`` (stream, reset and scan ports) and the
+tile's view on every neighbour and feedthrough path of the eight positions.
+A chip that times the macro from its views trusts them where they are
+optimistic, so each optimistic bar is half the uncertainty of its check and
+the chip keeps at least the other half. A pessimistic view only costs margin,
+and it is held to the tile model's bar.

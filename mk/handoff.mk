@@ -141,60 +141,105 @@ $(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_corner,cse_tile,$(corner),,)) \
   $(eval $(call handoff_corner,cse,$(corner),handoff-cse_tile-lib-$(corner),$(HANDOFF_OUT)/cse_tile/cse_tile_$(corner).lib)))
 
-# Accuracy of the block's view at its ports
-# Flat timing of both netlists, with the tile's parasitics on every instance, against the block's
-# derated view in a wrapper, at SS setup and FF hold. The figure is for the integrator, so the
-# target fails only when it cannot measure.
+# Accuracy of the hand-off views
+# The block's view is compared with flat timing of both netlists at every port of cse, and the
+# tile's view with the same flat timing on every neighbour and feedthrough path of the eight
+# positions, at SS setup and FF hold in both modes. The bars are the specification's.
 HANDOFF_ACCURACY = $(HANDOFF_WORK)/accuracy
-HANDOFF_ACCURACY_BAD_CASE := tests/cases/handoff_accuracy_fast_view.tcl
+HANDOFF_ACCURACY_JOBS ?= 3
+HANDOFF_ACCURACY_SESSIONS := ss_func ss_shift ff_func ff_shift
+HANDOFF_ACCURACY_BAD_CASE := tests/cases/handoff_accuracy_early_hold.tcl
 STA ?= sta
 
 handoff_ram_libraries = $(foreach ram,fakeram_256x64 fakeram7_64x256,$(call handoff_flow,PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 handoff_corner_libraries = $(call handoff_flow,$(if $(filter ss,$(1)),WC,BC)_NLDM_LIB_FILES) $(handoff_ram_libraries)
+handoff_block_file = $(HANDOFF_ACCURACY)/block/$(1)_$(2).txt
+handoff_tile_file = $(HANDOFF_ACCURACY)/tile/$(1)/$(2).txt
 
-# $(1) run, $(2) corner, $(3) result, $(4) extra Tcl
+# $(1) run, $(2) session, $(3) result, $(4) extra Tcl
 define handoff_accuracy_session
+	@rm -f $(3)
 	@mkdir -p $(dir $(3))
-	@echo "handoff accuracy $(1) $(2): $(3:.txt=.log)"
-	@ACCURACY_RUN=$(1) ACCURACY_CORNER=$(2) ACCURACY_RESULT=$(abspath $(3)) ACCURACY_EXTRA='$(4)' \
-	  ACCURACY_LIBERTY='$(call handoff_corner_libraries,$(2))' ACCURACY_SDC=$(HANDOFF_OUT)/cse/cse.func.sdc \
-	  ACCURACY_TOP_NETLIST=$(HANDOFF_OUT)/cse/cse.v ACCURACY_TOP_SPEF=$(HANDOFF_OUT)/cse/cse_$(2).spef \
-	  ACCURACY_TILE_NETLIST=$(HANDOFF_OUT)/cse_tile/cse_tile.v ACCURACY_TILE_SPEF=$(HANDOFF_OUT)/cse_tile/cse_tile_$(2).spef \
-	  ACCURACY_VIEW=$(HANDOFF_OUT)/cse/cse_$(2).lib \
+	@echo "handoff accuracy block $(1) $(2): $(3:.txt=.log)"
+	@ACCURACY_RUN=$(1) ACCURACY_CORNER=$(call flat_corner,$(2)) ACCURACY_MODE=$(call flat_mode,$(2)) \
+	  ACCURACY_RESULT=$(abspath $(3)) ACCURACY_EXTRA='$(4)' \
+	  ACCURACY_LIBERTY='$(call handoff_corner_libraries,$(call flat_corner,$(2)))' \
+	  ACCURACY_SDC=$(HANDOFF_OUT)/cse/cse.$(call flat_mode,$(2)).sdc \
+	  ACCURACY_TOP_NETLIST=$(HANDOFF_OUT)/cse/cse.v ACCURACY_TOP_SPEF=$(HANDOFF_OUT)/cse/cse_$(call flat_corner,$(2)).spef \
+	  ACCURACY_TILE_NETLIST=$(HANDOFF_OUT)/cse_tile/cse_tile.v \
+	  ACCURACY_TILE_SPEF=$(HANDOFF_OUT)/cse_tile/cse_tile_$(call flat_corner,$(2)).spef \
+	  ACCURACY_VIEW=$(HANDOFF_OUT)/cse/cse_$(call flat_corner,$(2)).lib \
 	  timeout 3600 $(STA) -no_init -no_splash -exit scripts/handoff_accuracy.tcl > $(3:.txt=.log) 2>&1 \
-	  || { tail -n 5 $(3:.txt=.log); echo "handoff accuracy $(1) $(2): sta stopped, see $(3:.txt=.log)"; exit 1; }
+	  || { tail -n 5 $(3:.txt=.log); echo "handoff accuracy block $(1) $(2): sta stopped, see $(3:.txt=.log)"; exit 1; }
 endef
 
-$(HANDOFF_ACCURACY)/flat_%.txt: scripts/handoff_accuracy.tcl $(HANDOFF_OUT)/cse/cse.v $(HANDOFF_OUT)/cse/cse_%.spef \
-    $(HANDOFF_OUT)/cse_tile/cse_tile.v $(HANDOFF_OUT)/cse_tile/cse_tile_%.spef $(HANDOFF_OUT)/cse/cse.func.sdc \
+# Sessions of one corner and mode
+# The tile's sessions are those of make model-accuracy, pointed at the hand-off's netlists,
+# parasitics and tile view. Like that check, they read the checkout's cse.sdc.
+# $(1) session, $(2) corner, $(3) mode
+define handoff_accuracy_sessions
+$(call handoff_block_file,flat,$(1)): scripts/handoff_accuracy.tcl $(HANDOFF_OUT)/cse/cse.v $(HANDOFF_OUT)/cse/cse_$(2).spef \
+    $(HANDOFF_OUT)/cse_tile/cse_tile.v $(HANDOFF_OUT)/cse_tile/cse_tile_$(2).spef $(HANDOFF_OUT)/cse/cse.$(3).sdc \
     $(HANDOFF_OUT)/cse/constraints/cse.sdc
-	$(call handoff_accuracy_session,flat,$*,$@,)
+	$$(call handoff_accuracy_session,flat,$(1),$$@,)
 
-$(HANDOFF_ACCURACY)/view_%.txt: scripts/handoff_accuracy.tcl $(HANDOFF_OUT)/cse/cse_%.lib
-	$(call handoff_accuracy_session,view,$*,$@,)
+$(call handoff_block_file,view,$(1)): scripts/handoff_accuracy.tcl $(HANDOFF_OUT)/cse/cse_$(2).lib
+	$$(call handoff_accuracy_session,view,$(1),$$@,)
 
-HANDOFF_ACCURACY_SESSIONS = $(foreach corner,ss ff,$(HANDOFF_ACCURACY)/flat_$(corner).txt $(HANDOFF_ACCURACY)/view_$(corner).txt)
+$(call handoff_tile_file,flat,$(1)) $(call handoff_tile_file,view,$(1)): FLAT_TOP_NETLIST = $(HANDOFF_OUT)/cse/cse.v
+$(call handoff_tile_file,flat,$(1)) $(call handoff_tile_file,view,$(1)): FLAT_TOP_SPEF = $(HANDOFF_OUT)/cse/cse_$(2).spef
+$(call handoff_tile_file,flat,$(1)) $(call handoff_tile_file,view,$(1)): FLAT_TILE_NETLIST = $(HANDOFF_OUT)/cse_tile/cse_tile.v
+$(call handoff_tile_file,flat,$(1)) $(call handoff_tile_file,view,$(1)): FLAT_TILE_SPEF = $(HANDOFF_OUT)/cse_tile/cse_tile_$(2).spef
+$(call handoff_tile_file,flat,$(1)) $(call handoff_tile_file,view,$(1)): FLAT_TILE_VIEWS = $(HANDOFF_OUT)/cse_tile
 
+$(call handoff_tile_file,flat,$(1)): scripts/flat_timing.tcl constraints/cse.sdc $(HANDOFF_OUT)/cse/cse.v \
+    $(HANDOFF_OUT)/cse/cse_$(2).spef $(HANDOFF_OUT)/cse_tile/cse_tile.v $(HANDOFF_OUT)/cse_tile/cse_tile_$(2).spef
+	$$(call flat_session,$(1),$$@,)
+
+$(call handoff_tile_file,view,$(1)): scripts/model_accuracy.tcl constraints/cse.sdc $(HANDOFF_OUT)/cse/cse.v \
+    $(HANDOFF_OUT)/cse/cse_$(2).spef $(HANDOFF_OUT)/cse_tile/cse_tile_$(2).lib
+	$$(call model_session,$(1),$$@,)
+endef
+
+$(foreach session,$(HANDOFF_ACCURACY_SESSIONS), \
+  $(eval $(call handoff_accuracy_sessions,$(session),$(call flat_corner,$(session)),$(call flat_mode,$(session)))))
+
+handoff_accuracy_files = $(foreach session,$(HANDOFF_ACCURACY_SESSIONS), \
+  $(foreach run,flat view,$(call handoff_block_file,$(run),$(session)) $(call handoff_tile_file,$(run),$(session))))
+handoff_accuracy_pairs = $(foreach session,$(HANDOFF_ACCURACY_SESSIONS), \
+  --block $(call handoff_block_file,flat,$(session)) $(call handoff_block_file,view,$(session)) \
+  --tile $(call handoff_tile_file,flat,$(session)) $(call handoff_tile_file,view,$(session)))
+
+.PHONY: handoff-accuracy-views
+
+# The hand-off is built first. handoff-accuracy-views judges the views already in HANDOFF_OUT,
+# which is also how a delivered hand-off folder is checked again.
 handoff-accuracy: handoff
-	@$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(HANDOFF_ACCURACY_SESSIONS) || true
-	@$(PYTHON) scripts/handoff_accuracy.py $(foreach corner,ss ff,--pair $(HANDOFF_ACCURACY)/flat_$(corner).txt \
-	  $(HANDOFF_ACCURACY)/view_$(corner).txt) > $(HANDOFF_ACCURACY)/report.txt; \
+	@$(MAKE) --no-print-directory handoff-accuracy-views
+
+# A session that stops leaves no figures, which the judgement then reports as a failure.
+handoff-accuracy-views: | $(BUILD)
+	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j $(HANDOFF_ACCURACY_JOBS) $(handoff_accuracy_files) || true; \
+	  echo "handoff accuracy: sessions took $$(( $$(date +%s) - start )) s at $(HANDOFF_ACCURACY_JOBS) jobs"
+	@$(PYTHON) scripts/handoff_accuracy.py $(handoff_accuracy_pairs) > $(HANDOFF_ACCURACY)/report.txt; \
 	  status=$$?; cat $(HANDOFF_ACCURACY)/report.txt; exit $$status
 
 # Bad case
-# The view's late arcs are made 40% fast, which must show as outputs that the view times far
-# earlier than the flat run at SS.
-$(HANDOFF_ACCURACY)/bad_case/view_ss.txt: scripts/handoff_accuracy.tcl $(HANDOFF_OUT)/cse/cse_ss.lib \
+# The block view's hold check on s_axis_tvalid is made 20 ps short. That one port then moves by
+# 20 ps and must fail the FF hold bar, whatever the other ports do.
+$(HANDOFF_ACCURACY)/bad_case/view_ff_func.txt: scripts/handoff_accuracy.tcl $(HANDOFF_OUT)/cse/cse_ff.lib \
     $(HANDOFF_ACCURACY_BAD_CASE)
-	$(call handoff_accuracy_session,view,ss,$@,$(abspath $(HANDOFF_ACCURACY_BAD_CASE)))
+	$(call handoff_accuracy_session,view,ff_func,$@,$(abspath $(HANDOFF_ACCURACY_BAD_CASE)))
 
-handoff-accuracy-bad-case: handoff
-	@$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(HANDOFF_ACCURACY)/flat_ss.txt \
-	  $(HANDOFF_ACCURACY)/bad_case/view_ss.txt || true
-	@$(PYTHON) scripts/handoff_accuracy.py --pair $(HANDOFF_ACCURACY)/flat_ss.txt $(HANDOFF_ACCURACY)/bad_case/view_ss.txt \
-	  > $(HANDOFF_ACCURACY)/bad_case.log; status=$$?; cat $(HANDOFF_ACCURACY)/bad_case.log; \
-	  [ $$status -eq 0 ] || { echo "FAIL  the accuracy measurement could not measure its bad case"; exit 1; }
-	@awk '/^FIGURE ss setup optimistic / && $$5 >= 100 && $$8 ~ /^(m_axis_|s_axis_tready|scan_out)/ { found = 1 } \
-	  END { exit !found }' $(HANDOFF_ACCURACY)/bad_case.log \
-	  || { echo "FAIL  the bad case's fast view does not show at the outputs"; exit 1; }
-	@echo "PASS  the accuracy measurement shows the bad case's fast view at the outputs"
+handoff-accuracy-bad-case: | $(BUILD)
+	@$(MAKE) --no-print-directory -k -j 2 $(call handoff_block_file,flat,ff_func) \
+	  $(HANDOFF_ACCURACY)/bad_case/view_ff_func.txt || true
+	@if $(PYTHON) scripts/handoff_accuracy.py --block $(call handoff_block_file,flat,ff_func) \
+	    $(HANDOFF_ACCURACY)/bad_case/view_ff_func.txt > $(HANDOFF_ACCURACY)/bad_case.log 2>&1; then \
+	  cat $(HANDOFF_ACCURACY)/bad_case.log; echo "FAIL  hand-off accuracy passed its bad case"; exit 1; \
+	fi
+	@cat $(HANDOFF_ACCURACY)/bad_case.log
+	@grep -q "^HANDOFF ACCURACY FAIL " $(HANDOFF_ACCURACY)/bad_case.log
+	@grep -Eq "^FAIL  block ff hold func: s_axis_tvalid optimistic \+(1[5-9]|2[0-5])\.[0-9]+ ps " \
+	  $(HANDOFF_ACCURACY)/bad_case.log || { echo "FAIL  the bad case did not fail on s_axis_tvalid at FF hold"; exit 1; }
+	@echo "PASS  hand-off accuracy failed its bad case on s_axis_tvalid at FF hold"

@@ -135,7 +135,8 @@ SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
 SIGNOFF_OWN_CHECKS := reset-sim latency scan-shift-tile scan-shift-top scan-shift-bad-case vt-mix-tile vt-mix-top \
   flat-timing flat-timing-bad-case model-accuracy model-accuracy-bad-case \
-  neighbour-routes neighbour-routes-bad-case pin-order-check pin-order-bad-case
+  neighbour-routes neighbour-routes-bad-case pin-order-check pin-order-bad-case \
+  handoff-accuracy handoff-accuracy-bad-case
 
 timed = start=$$(date +%s); $(1); step_status=$$?; \
   echo "$$(date -u +%FT%TZ) $(2) $$(( $$(date +%s) - start )) s status $$step_status" >> $(SIGNOFF_TIMES); \
@@ -170,15 +171,20 @@ signoff-top: | $(BUILD)
 	@echo "$$(date -u +%FT%TZ) make signoff-top at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
 	@$(call timed,$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_ARGS),signoff-cse)
 
-# Release: the run of record, the release bars on both levels, then the hand-off views.
-# After the tile's flow and views, two branches run side by side, each part as soon as its
-# inputs exist: the tile's record run and then its release run, beside the top's flow; once the
-# top is built, the top's record run beside the own checks and the hand-off; then the top's
-# release run. A release run compares its figures with the record (runs/signoff.csv), so it
-# follows its level's record run. Threads: top flow 8 with tile sign-off 6; then top sign-off 8
-# with the own checks and the hand-off, which use one or two each.
-RELEASE_PARTS := release-tile-record release-tile-bars release-top-flow release-top-record \
-  release-checks release-handoff release-top-bars
+# Release: the run of record, the release bars on both levels, the hand-off views and every
+# measurement that the documents cite.
+# After the tile's flow and views, the parts run side by side, each as soon as its inputs exist:
+# the tile's record run, its release run and its power runs, beside the top's flow; once the top
+# is built, the top's record run and then its release run, beside the own checks, the hand-off,
+# the hand-off accuracy and the other measurements. A release run compares its figures with the
+# record (runs/signoff.csv), so it follows its level's record run.
+# Threads: top flow 8 with tile sign-off 6, then with the tile's power runs 2. After the top's
+# flow, top sign-off 8 beside the own checks (at most 4, in flat timing) and the tile's power runs
+# or the hand-off (2), which is why the hand-off waits for the power runs. The hand-off accuracy
+# (3) waits for the own checks, and the measurements (1 or 2 each) run one at a time after it.
+RELEASE_PARTS := release-tile-record release-tile-bars release-tile-power release-top-flow release-top-record \
+  release-checks release-handoff release-handoff-accuracy release-measurements release-top-bars
+RELEASE_HANDOFF_CHECKS := handoff-accuracy handoff-accuracy-bad-case
 
 release: | $(BUILD)
 	@echo "$$(date -u +%FT%TZ) make release at $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')" >> $(SIGNOFF_TIMES)
@@ -190,13 +196,17 @@ release: | $(BUILD)
 	exit $$status
 
 .PHONY: release-parts $(RELEASE_PARTS)
-release-parts: release-tile-bars release-top-bars release-checks release-handoff
+release-parts: release-tile-bars release-top-bars release-checks release-handoff-accuracy release-measurements
 
 release-tile-record:
 	@$(MAKE) --no-print-directory signoff-tile SIGNOFF_ARGS=--record
 
 release-tile-bars: release-tile-record
 	@$(call timed,$(SIGNOFF) run signoff/cse_tile.toml -j $(SIGNOFF_TILE_JOBS) --release --out $(SIGNOFF_RELEASE_OUT)/cse_tile,release-cse_tile)
+
+# The top's power runs read the tile's figures from these runs.
+release-tile-power: release-tile-bars
+	@$(call timed,$(MAKE) --no-print-directory power-corners POWER_LEVELS=tile,power-corners-tile)
 
 release-top-flow:
 	@$(MAKE) --no-print-directory signoff-top-flow
@@ -205,11 +215,28 @@ release-top-flow:
 release-top-record: release-top-flow release-tile-record
 	@$(MAKE) --no-print-directory signoff-top SIGNOFF_ARGS=--record
 
+# The hand-off's own checks run in release-handoff-accuracy, once the hand-off exists.
 release-checks: release-top-flow
-	@$(MAKE) --no-print-directory signoff-checks
+	@$(MAKE) --no-print-directory signoff-checks SIGNOFF_OWN_CHECKS='$(filter-out $(RELEASE_HANDOFF_CHECKS),$(SIGNOFF_OWN_CHECKS))'
 
-release-handoff: release-top-flow
+release-handoff: release-top-flow release-tile-power
 	@$(call timed,$(MAKE) --no-print-directory handoff,handoff)
+
+release-handoff-accuracy: release-handoff release-checks
+	@status=0; \
+	for check in $(RELEASE_HANDOFF_CHECKS); do \
+	  $(call timed,$(MAKE) --no-print-directory $$check,$$check) || status=1; \
+	done; \
+	exit $$status
+
+# cse-port-slack would run openroad at the flow's 8 threads, so it gets 2 here.
+release-measurements: release-handoff-accuracy release-tile-power
+	@status=0; \
+	$(call timed,$(MAKE) --no-print-directory clock-arrival,clock-arrival) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory cse-port-slack CSE_TOP_CORES=2,cse-port-slack) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory port-reference,port-reference) || status=1; \
+	$(call timed,$(MAKE) --no-print-directory power-corners POWER_LEVELS=top,power-corners-top) || status=1; \
+	exit $$status
 
 release-top-bars: release-top-record
 	@$(call timed,$(SIGNOFF) run signoff/cse.toml -j $(SIGNOFF_TOP_JOBS) --release --out $(SIGNOFF_RELEASE_OUT)/cse,release-cse)

@@ -9,6 +9,7 @@ proc setting {name} {
 
 set run [setting ACCURACY_RUN]
 set corner [setting ACCURACY_CORNER]
+set mode [setting ACCURACY_MODE]
 set result [setting ACCURACY_RESULT]
 set extra [expr {[info exists ::env(ACCURACY_EXTRA)] ? $::env(ACCURACY_EXTRA) : ""}]
 if {$run ni {flat view}} {
@@ -16,6 +17,9 @@ if {$run ni {flat view}} {
 }
 if {$corner ni {ss ff}} {
   error "handoff accuracy: corner $corner is neither ss nor ff"
+}
+if {$mode ni {func shift}} {
+  error "handoff accuracy: mode $mode is neither func nor shift"
 }
 set side [dict get {ss max ff min} $corner]
 
@@ -40,7 +44,7 @@ foreach file $extra {
 
 file mkdir [file dirname $result]
 set out [open $result.partial w]
-puts $out "session $run $corner"
+puts $out "session $run $corner $mode"
 foreach name $names {
   if {$name ne "liberty"} {
     puts $out "input $name [file normalize $inputs($name)]"
@@ -77,10 +81,22 @@ if {$run eq "flat"} {
     read_spef -path $tile $inputs(tile_spef)
   }
 
-  # The block's functional constraints as its views were written, with no driving cell
+  # The block's constraints of the mode, with no driving cell as its views were written
   set ::cse_views 1
   set ::clock_tree_built 1
   read_sdc $inputs(sdc)
+
+  # Clock gates in scan shift
+  # OpenSTA disables an ICG's CLK to GCLK arc once ENA or SE is a constant, so with scan_en held
+  # at 1 every gated register loses its clock. We hold the scan flops' SE pins at 1 instead, as
+  # flat timing does, and cut the port's own paths, because the mode holds it at 1 throughout.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+      set_case_analysis 1 [get_pins [get_full_name $flop]/SE]
+    }
+    set_false_path -from [get_ports scan_en]
+  }
 
   sta::with_output_to_variable annotation {report_parasitic_annotation}
   if {![regexp {Found (\d+) unannotated drivers\.} $annotation -> unannotated]
@@ -132,12 +148,13 @@ if {$run eq "flat"} {
 
   # The chip's reading of the macro: the clock straight onto its pin, its arcs derated by the same
   # 5% as the block derates its own cells, and the port load of cse.sdc.
-  create_clock -name clk -period 889 [get_ports clk]
+  # The view has no mode, so shift takes the same arcs at the shift period of cse.sdc.
+  create_clock -name clk -period [dict get {func 889 shift 5000} $mode] [get_ports clk]
   set_timing_derate -early -cell_delay 0.95
   set_timing_derate -late -cell_delay 1.05
   set_timing_derate -early -net_delay 0.95
   set_timing_derate -late -net_delay 1.05
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
   set_input_delay 0 -clock clk [all_inputs -no_clocks]
   set_output_delay 0 -clock clk [all_outputs]
   set_load 5 [all_outputs]
@@ -184,6 +201,30 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     set end_name [get_full_name [get_property $end endpoint]]
   }
   puts $out [format "port %s %s %.2f end %s" $name $direction $figure $end_name]
+}
+
+# Edge at the tiles' scan inputs
+# The pin is hierarchical in the flat run, so the edge is the slowest at the tile's own loads.
+if {$run eq "flat" && $corner eq "ss"} {
+  foreach pin [get_pins u_tile_r*c*/scan_in*] {
+    set rise 0.0
+    set fall 0.0
+    set loads 0
+    set iterator [[[$pin term] net] pin_iterator]
+    while {[$iterator has_next]} {
+      set load [$iterator next]
+      if {[$load is_leaf] && [$load is_load]} {
+        set rise [expr {max($rise, [get_property $load slew_max_rise])}]
+        set fall [expr {max($fall, [get_property $load slew_max_fall])}]
+        incr loads
+      }
+    }
+    $iterator finish
+    if {!$loads} {
+      error "handoff accuracy: [get_full_name $pin] has no loads inside its tile"
+    }
+    puts $out [format "slew %s rise %.2f fall %.2f" [get_full_name $pin] $rise $fall]
+  }
 }
 
 puts $out end

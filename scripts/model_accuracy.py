@@ -100,8 +100,8 @@ def view_from_netlist(view, netlist):
     return False
 
 
-def compare(flat_path, model_path):
-    """(passed, text) of every item of one corner and mode, after printing its sections."""
+def load_pair(flat_path, model_path, view_dates=True):
+    """Both sessions of one corner and mode, once the checks that tie them together hold."""
     flat_label, flat_worst, flat_inputs, flat, flat_slews = read_session(flat_path)
     model_label, model_worst, model_inputs, model, model_slews = read_session(model_path)
     if flat_label != model_label:
@@ -113,7 +113,7 @@ def compare(flat_path, model_path):
     view, netlist = Path(model_inputs.get("view", "")), Path(flat_inputs.get("tile_netlist", ""))
     if not view.is_file() or not netlist.is_file():
         raise CheckError(f"{' '.join(flat_label)}: the runs name no tile view or no tile netlist")
-    if not view_from_netlist(view, netlist):
+    if view_dates and not view_from_netlist(view, netlist):
         raise CheckError(f"{' '.join(flat_label)}: the view {view} is older than the tile netlist {netlist} "
                          f"and equals no view that the tile flow wrote after it, so it was not written from it")
     if "extra" in flat_inputs:
@@ -122,14 +122,12 @@ def compare(flat_path, model_path):
         only = sorted(set(flat) ^ set(model))
         raise CheckError(f"{' '.join(flat_label)}: the runs list different tile pin pairs ({len(only)}), "
                          f"for example {only[0][1]} to {only[0][2]}")
+    return flat_label, (flat_worst, flat, flat_slews), (model_worst, model_inputs, model, model_slews)
 
-    corner, mode = flat_label
-    check = "setup" if corner == "ss" else "hold"
-    label = f"{check} {corner} {mode}"
-    print(f"{label}: worst slack {model_worst:.2f} ps with the views, {flat_worst:.2f} ps flat, ports included")
-    if "extra" in model_inputs:
-        print(f"{label}: the view run also read {model_inputs['extra']}")
 
+def split_pairs(flat, model):
+    """Pairs timed in both runs as (view less flat, key, view entry, flat entry), in one run only,
+    and in neither, each by section."""
     compared = defaultdict(list)
     one_sided = defaultdict(list)
     untimed = defaultdict(list)
@@ -141,6 +139,21 @@ def compare(flat_path, model_path):
             one_sided[key[0]].append((key, "flat run" if view_entry is None else "view"))
         else:
             compared[key[0]].append((view_entry[0] - flat_entry[0], key, view_entry, flat_entry))
+    return compared, one_sided, untimed
+
+
+def compare(flat_path, model_path):
+    """(passed, text) of every item of one corner and mode, after printing its sections."""
+    flat_label, (flat_worst, flat, flat_slews), (model_worst, model_inputs, model, model_slews) = \
+        load_pair(flat_path, model_path)
+    corner, mode = flat_label
+    check = "setup" if corner == "ss" else "hold"
+    label = f"{check} {corner} {mode}"
+    print(f"{label}: worst slack {model_worst:.2f} ps with the views, {flat_worst:.2f} ps flat, ports included")
+    if "extra" in model_inputs:
+        print(f"{label}: the view run also read {model_inputs['extra']}")
+
+    compared, one_sided, untimed = split_pairs(flat, model)
 
     # Neighbour and feedthrough paths
     rows = sorted(compared["neighbour"] + compared["feedthrough"], key=lambda row: -abs(row[0]))
