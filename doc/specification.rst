@@ -619,10 +619,13 @@ that the tile views give.
 The tile aims at 50 ps of its own skew because a tile that used its full 80 ps
 would leave the top only 20 ps to balance eight tiles and the strip.
 
-Port delays count from the mean arrival of ``clk`` at the port registers, not
-from the ``clk`` pin (``at_mean_arrival`` in the constraints). Counted from the
-pin, the top's 350 ps of insertion would turn a minimum input delay of zero
-into a 350 ps hold requirement at FF on every input.
+Port delays count from the clock pin of one reference register, not from the
+``clk`` pin (``at_mean_arrival`` in the constraints). The register is the one
+whose arrival, taken midway between the early and the late analysis, lies
+nearest the mean of all registers so taken. Maximum delays count from the late
+arrival at its pin and minimum delays from the early one. Counted from the
+``clk`` pin, the top's 350 ps of insertion would turn a minimum input delay of
+zero into a 350 ps hold requirement at FF on every input.
 
 Reset
 =====
