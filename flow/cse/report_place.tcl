@@ -46,11 +46,11 @@ worst_path "Worst setup" -corner slow -path_delay max
 worst_path "Worst hold" -corner fast -path_delay min
 
 # Tile-to-tile nets
-# Every dont_touch net but those of the reset and scan enable trees must still join
-# exactly two tile pins and nothing else.
+# Every dont_touch net but those of the reset, scan enable and scan data trees must
+# still join exactly two tile pins and nothing else.
 set tile_nets 0
 foreach net [$block getNets] {
-  if {![$net isDoNotTouch] || [regexp {^(rst_n|scan_en)_} [$net getName]]} {
+  if {![$net isDoNotTouch] || [regexp {^(rst_n|scan_en|scan_in)_} [$net getName]]} {
     continue
   }
   set masters [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
@@ -128,9 +128,9 @@ if {$mode eq "func"} {
     $worst_used $limit $worst_drain]
 }
 
-# Reset and scan enable at the tile pins
+# Reset, scan enable and scan data at the tile pins
 puts ""
-foreach name {rst_n scan_en} {
+foreach name {rst_n scan_en scan_in[*]} {
   foreach pin [get_pins u_tile_*/$name] {
     set slew 0.0
     set arrival 0.0

@@ -1,4 +1,4 @@
-# Reset and scan enable trees to the tiles
+# Reset, scan enable and scan data trees to the tiles
 # Left to repair, each of rst_n and scan_en reached the tiles through a few buffers strung
 # along the strip, and the upper tiles saw edges of up to 220 ps. Each net instead gets an
 # H-tree of its own: a root at the top of the strip in the middle, a repeater halfway to
@@ -204,6 +204,69 @@ foreach pin {rst_n scan_en} {
   }
   utl::info FLW 973 "$pin: tree from $source_name to the 8 tile pins, 17 buffers, [llength $moved] driving cells moved"
 }
+
+# Scan data to the tiles
+# Each tile chain ran from its port to the tile pin through one buffer, and the long
+# unbuffered routes left edges of up to 372 ps at the upper tiles' pins at SS. The tile view
+# assumes an ideal edge there, so it came out up to 50 ps optimistic. Every chain now gets
+# its own buffer at the port, a repeater at the top of the strip below the pin when it
+# serves the upper row, and a pin buffer just below the tile pin. Note that the global
+# router takes the repeater's net up the nearest vertical channel rather than over the
+# lower tile, which leaves about 200 ps at the upper pin buffers' inputs. Pin buffers sit
+# two microns below the tile edge, clear of the reset and scan enable pin buffers.
+set core [$block getCoreArea]
+set scan_pin_offset_y [expr {2 * $dbu}]
+set scan_port_y [expr {[$core yMin] + 1 * $dbu}]
+set scan_repeater_y [expr {$lower_bottom - $branch_offset_y}]
+set chains 0
+set scan_cells 0
+set removed 0
+foreach row {lower upper} {
+  foreach tile [set ${row}_row] {
+    set row_bottom [[$tile getBBox] yMin]
+    for {set chain 0} {$chain < 4} {incr chain} {
+      set iterm [$tile findITerm "scan_in\[$chain\]"]
+      set source [pin_source $iterm]
+      $iterm disconnect
+
+      # The old buffers go, back to the port
+      while {![llength [$source getBTerms]]} {
+        set drivers [lmap other [$source getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
+        if {[llength [$source getITerms]] != 1 || [llength $drivers] != 1} {
+          utl::error FLW 975 "[$tile getName]/scan_in\[$chain\] shares [$source getName] with other cells"
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $source
+        set source $input
+        incr removed
+      }
+      set bterms [$source getBTerms]
+      if {[llength $bterms] != 1 || [llength [$source getITerms]]} {
+        utl::error FLW 976 "[$tile getName]/scan_in\[$chain\] does not come straight from a port"
+      }
+      set port [lindex $bterms 0]
+      set port_box [[lindex [$port getBPins] 0] getBBox]
+      set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+      set index [regsub -all {[^0-9]} [$port getName] ""]
+
+      # Port buffer, repeater and pin buffer
+      set pin_x [lindex [pin_center $iterm] 0]
+      set net [tree_buffer scan_in_${index}_port BUFx6f_ASAP7_75t_L $port_x $scan_port_y $source]
+      if {$row eq "upper"} {
+        set net [tree_buffer scan_in_${index}_repeater BUFx6f_ASAP7_75t_L $pin_x $scan_repeater_y $net]
+        incr scan_cells
+      }
+      set net [tree_buffer scan_in_${index}_pin BUFx4f_ASAP7_75t_L $pin_x \
+                 [expr {$row_bottom - $scan_pin_offset_y}] $net]
+      $iterm connect $net
+      incr scan_cells 2
+      incr chains
+    }
+  }
+}
+utl::info FLW 977 "scan_in: $chains tile chains buffered, $scan_cells buffers added, $removed removed"
 
 foreach net $::tile_tree_nets {
   $net setDoNotTouch 1
