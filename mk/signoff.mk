@@ -22,14 +22,14 @@ FLOORPLAN_PENDING = $(if $(wildcard signoff/pending),--pending signoff/pending)
 FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
 
 .PHONY: ci release signoff-release signoff signoff-top-flow signoff-tile signoff-top signoff-checks lock floorplan-tile floorplan-top floorplan-bad-case ci-reset-sim ci-reset-sim-bad-case \
-        ci-latency ci-latency-bad-case ci-vt-mix-bad-case ci-neighbour-routes-bad-case ci-pin-order-bad-case ci-power-corners-bad-case ci-scan-shift-tile ci-vt-mix-tile \
+        ci-latency ci-latency-bad-case ci-vt-mix-bad-case ci-neighbour-routes-bad-case ci-pin-order-bad-case ci-power-corners-bad-case ci-derate-views-bad-case ci-scan-shift-tile ci-vt-mix-tile \
         ci-tile-function ci-top-function ci-tile-flow ci-tile-early ci-top-early ci-floorplan-tile ci-floorplan-bad-case
 
 # Checks of every landing
 # Each step leaves a status file, so that one failure doesn't hide the others and the count at the end is complete.
 CI_STEPS := tile-function top-function tile-flow tile-early top-early floorplan-tile floorplan-bad-case \
             reset-sim reset-sim-bad-case latency latency-bad-case scan-shift-tile vt-mix-tile vt-mix-bad-case \
-            neighbour-routes-bad-case pin-order-bad-case power-corners-bad-case
+            neighbour-routes-bad-case pin-order-bad-case power-corners-bad-case derate-views-bad-case
 
 ci: | $(BUILD)
 	rm -rf $(CI_OUT)
@@ -96,6 +96,9 @@ ci-pin-order-bad-case:
 
 ci-power-corners-bad-case:
 	$(call ci_step,power-corners-bad-case,$(MAKE) --no-print-directory power-corners-bad-case)
+
+ci-derate-views-bad-case:
+	$(call ci_step,derate-views-bad-case,$(MAKE) --no-print-directory derate-views-bad-case)
 
 # The tile's chains are stitched after global placement, which is where CI stops
 ci-scan-shift-tile: ci-tile-flow

@@ -14,6 +14,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 LEVELS = ("cse_tile", "cse")
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
+# Analysis that each corner's Liberty carries in its delay arcs
+DELAY_ARCS = {"ss": "late", "tt": "late", "ff": "early"}
 # Folders of the hand-off that hold its working files rather than deliverables
 SKIPPED = {"work"}
 VIEW_DATE = re.compile(r"^(\d{4}-\d\d-\d\d)\.(\d\d:\d\d:\d\d) (\S+)$")
@@ -48,7 +50,8 @@ def describe(relative):
         return "abstract from write_abstract_lef in the SS session", level
     for corner, label in CORNERS.items():
         if name == f"{level}_{corner}.lib":
-            return f"Liberty at {label}, write_timing_model with the derates added to its check arcs", level
+            return (f"Liberty at {label}, write_timing_model with the derates added to its check arcs "
+                    f"and the {DELAY_ARCS[corner]} arrival in its delay arcs"), level
         if name == f"{level}_{corner}.spef":
             return f"parasitics for {label}, extract_parasitics with rcx_patterns.rules", level
     if match := re.fullmatch(rf"{re.escape(level)}\.(\w+)\.sdc", name):
@@ -157,7 +160,8 @@ def main():
     for level in LEVELS:
         text.write(f"# {sources[level]}\n")
     text.write("# Liberty: func constraints without a driving cell, source latency 0, the 5% derates of the "
-               "level's SDC added to its setup and hold arcs; cse is timed on the cse_tile Liberty of this hand-off\n")
+               "level's SDC added to its setup and hold arcs, delay arcs from the early arrival at FF and from "
+               "the late one at SS and TT; cse is timed on the cse_tile Liberty of this hand-off\n")
     text.write("# SPEF: one extraction per level; the rules hold a single process corner, so the SS, TT and FF "
                "files are the same\n")
     text.write("# SDC: LEVEL.MODE.sdc is a wrapper, not a resolved copy; it sets SIGNOFF_MODE and ::clock_tree_built "

@@ -1,4 +1,4 @@
-# Timing view of the block at one corner with the on-chip variation in its setup and hold arcs
+# Timing view of the block at one corner with derated check arcs, and early delay arcs at FF
 set corner $::env(VIEW_CORNER)
 set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
 foreach library $::env($libraries) { read_liberty $library }
@@ -15,6 +15,12 @@ read_sdc $::env(CSE_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 
+# Port loads
+# write_timing_model sets them aside, and so do we for the margins and arrivals. This must come
+# before the first timing update, because the reduced parasitics of a net keep the load that
+# they were built with.
+set_load 0 [all_outputs]
+
 # Check margin of one input and transition
 # write_timing_model sets the derates aside and writes, for each input, the largest data delay
 # less capture clock latency plus check time over the registers it reaches (hold the other way
@@ -26,6 +32,7 @@ proc input_margin {port transition side} {
                 -group_path_count 1000000 -endpoint_path_count 1]
   foreach end $ends {
     if {[$end is_output_delay]} {
+      dict set ::feedthroughs [get_full_name $port] [get_full_name [get_property $end endpoint]] 1
       continue
     }
     if {!([$end is_check] || [$end is_gated_clock]) || [$end is_path_delay] || [$end is_data_check]} {
@@ -50,6 +57,8 @@ proc input_margin {port transition side} {
 }
 
 # Margins with and without the derates
+# The margin search also notes every output that an input reaches, for the through arcs below.
+set feedthroughs [dict create]
 set names {}
 foreach port [all_inputs -no_clocks] {
   lappend names [get_full_name $port]
@@ -75,13 +84,69 @@ foreach state {derated nominal} {
 close $out
 file rename -force $margins.partial $margins
 
+# Delay arcs
+# write_timing_model takes every delay arc from the late arrival, with the port delays, port loads
+# and derates set aside. We measure both arrivals the same way, so that the fast view can be
+# moved onto the early one. The derates went in the nominal pass above.
+set arrivals $views/cse_${corner}_arrivals.txt
+set out [open $arrivals.partial w]
+
+# Paths from inputs to outputs
+# The input delays stay, and cancel out as in the check margins. Each output transition takes
+# the extreme over both input transitions, as write_timing_model does.
+foreach input [lsort [dict keys $feedthroughs]] {
+  foreach output [lsort [dict keys [dict get $feedthroughs $input]]] {
+    foreach to {rise fall} {
+      foreach side {min max} {
+        set extreme ""
+        foreach from {rise fall} {
+          foreach end [find_timing_paths -${from}_from [get_ports $input] -${to}_to [get_ports $output] \
+                           -path_delay $side -endpoint_path_count 1] {
+            set points [get_property $end points]
+            set delay [expr {[get_property [lindex $points end] arrival] \
+                             - [get_property [lindex $points 0] arrival]}]
+            if {$extreme eq "" || ($side eq "max" ? $delay > $extreme : $delay < $extreme)} {
+              set extreme $delay
+            }
+          }
+        }
+        if {$extreme ne ""} {
+          puts $out [format "through %s %s %s %s %.5f" $input $output $to $side $extreme]
+        }
+      }
+    }
+  }
+}
+
+# Clocked outputs
+# A worst path that starts at an input port belongs to a feedthrough, not to a clock arc. An
+# output reached both ways then lacks a figure, and derate_views.py stops on it.
+set edge [sta::time_sta_ui [lindex [[get_clocks clk] waveform] 0]]
+foreach to {rise fall} {
+  foreach side {min max} {
+    foreach end [find_timing_paths -${to}_to [all_outputs] -path_delay $side \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+      set points [get_property $end points]
+      if {[[get_property [lindex $points 0] pin] is_top_level_port]} {
+        continue
+      }
+      puts $out [format "clocked %s %s %s %.5f" [get_full_name [get_property $end endpoint]] $to $side \
+                     [expr {[get_property [lindex $points end] arrival] - $edge}]]
+    }
+  }
+}
+close $out
+file rename -force $arrivals.partial $arrivals
+
 # Corrected view, and the abstract alongside it
 # The tile's script does the editing, since both views come from write_timing_model.
 set editor [file join [file dirname [file dirname [file normalize [info script]]]] cse_tile derate_views.py]
 set derated_views $::env(CSE_VIEWS_DERATED)
+set analysis [dict get {ss late tt late ff early} $corner]
 file mkdir $derated_views
-exec python3 $editor --view $views/cse_$corner.lib \
-  --margins $margins --output $derated_views/cse_$corner.lib >@ stdout 2>@ stderr
+exec python3 $editor --view $views/cse_$corner.lib --margins $margins --arrivals $arrivals \
+  --delay-arcs $analysis --database $::env(RESULTS_DIR)/6_final.odb --sdc $::env(CSE_SDC) \
+  --delays $views/cse_${corner}_delays.txt --output $derated_views/cse_$corner.lib >@ stdout 2>@ stderr
 if {$corner eq "ss"} {
   file copy -force $views/cse.lef $derated_views/cse.lef
 }
