@@ -856,6 +856,11 @@ figures are in the run records, not here.
    * - Tile model accuracy
      - within 20 ps of flat slack on every neighbour path
      - own script
+   * - Slew and capacitance margin
+     - every data and clock pin at most 90% of its Liberty slew limit at SS
+       (288 ps of 320 ps), every net at most 90% of its capacitance limit,
+       on the routed and extracted database of each level
+     - own script
    * - Hand-off view accuracy
      - view slack less flat slack at most +15 ps at SS setup and +5 ps at FF
        hold, and at least -20 ps, in both modes
@@ -899,6 +904,11 @@ figures are in the run records, not here.
    * - Cells
      - 52,000 per tile, 28,000 top logic (ceilings)
      - sign-off
+
+The slew margin leaves room for what a level's own extraction does not see.
+A tile's input pin in the top's database carries no slew limit of its own,
+so the check gives every pin the 320 ps limit of the cells, and the slew at a
+tile's input reaches its first cells through the tile's own wire.
 
 The hand-off views are compared with flat timing of both netlists, the
 block's view at every port of ``cse`` (stream, reset and scan ports) and the

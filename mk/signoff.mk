@@ -29,7 +29,7 @@ FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
 # Each step leaves a status file, so that one failure doesn't hide the others and the count at the end is complete.
 CI_STEPS := tile-function top-function tile-flow tile-early top-early floorplan-tile floorplan-bad-case \
             reset-sim reset-sim-bad-case latency latency-bad-case scan-shift-tile vt-mix-tile vt-mix-bad-case \
-            neighbour-routes-bad-case pin-order-bad-case power-corners-bad-case derate-views-bad-case
+            neighbour-routes-bad-case pin-order-bad-case power-corners-bad-case derate-views-bad-case slew-margin-bad-case
 
 ci: | $(BUILD)
 	rm -rf $(CI_OUT)
@@ -139,7 +139,7 @@ SIGNOFF_TIMES := $(BUILD)/signoff_times.txt
 SIGNOFF_OWN_CHECKS := reset-sim latency scan-shift-tile scan-shift-top scan-shift-bad-case vt-mix-tile vt-mix-top \
   flat-timing flat-timing-bad-case model-accuracy model-accuracy-bad-case \
   neighbour-routes neighbour-routes-bad-case pin-order-check pin-order-bad-case \
-  handoff-accuracy handoff-accuracy-bad-case
+  slew-margin slew-margin-bad-case handoff-accuracy handoff-accuracy-bad-case
 
 timed = start=$$(date +%s); $(1); step_status=$$?; \
   echo "$$(date -u +%FT%TZ) $(2) $$(( $$(date +%s) - start )) s status $$step_status" >> $(SIGNOFF_TIMES); \

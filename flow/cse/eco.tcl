@@ -24,7 +24,28 @@ if {![file exists $results/5_4_eco.spef]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_4_eco.spef
 }
-utl::info FLW 980 "ECO: [sta::max_slew_violation_count] pins over their slew limit"
+
+# The tile view carries no slew limit, which left the long scan_in routes to the upper tiles
+# (372 ps in release 1.0) out of every count. The design-wide limit gives those pins the 320 ps of
+# the port buffers behind them and changes no other limit. repair_design takes its limits from
+# the Liberty pins and still leaves these nets alone, so only the counts below see them.
+set_max_transition 320 [current_design]
+
+# Pins over 90% of their limit, as the specification counts them
+proc over_margin {check} {
+  sta::with_output_to_variable report [list report_check_types -$check -max_count 1000000 -no_line_splits]
+  set count 0
+  foreach line [split $report \n] {
+    if {[regexp {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> limit value]
+        && $limit > 0 && $value > 0.9 * $limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
+utl::info FLW 980 "ECO: [sta::max_slew_violation_count] pins over their slew limit, [over_margin max_slew]\
+  over 90% of it, [over_margin max_capacitance] drivers over 90% of their capacitance limit"
 report_check_types -max_slew -max_capacitance -violators
 
 # Port paths: setup margin by swaps that keep every wire
@@ -36,14 +57,20 @@ if {$port_swaps > 0} {
 
 # Repair
 # Slew first, then setup at the margin that the flow keeps, both against the extracted wires.
+# Repair aims 15% under the slew limit and 10% under the capacitance limit. A net that it
+# changes has no extracted wire in this session, so its figure after repair is an estimate, and
+# the extra 5% of slew is kept for the wire that detailed routing adds.
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+utl::info FLW 980 "ECO: after repair, [sta::max_slew_violation_count] pins over their slew limit,\
+  [over_margin max_slew] over 90% of it, [over_margin max_capacitance] drivers over 90% of their\
+  capacitance limit (changed nets by estimate)"
 report_worst_slack -max
 report_worst_slack -min
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -6,3 +6,8 @@ export DONT_BUFFER_PORTS = 1
 export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_TCL = $(CSE_TILE_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CSE_COMMON_FLOW)/global_connect.tcl
+
+# Repair aims 20% under the slew limit, at placement and again on the global routes. With no
+# margin, the scan enable leaves (BUFx6f, about 80 pins over 73 um) read 213 ps on placement
+# wires and 287 ps on global routes, and came out at up to 303 ps once routed.
+export SLEW_MARGIN = 20
