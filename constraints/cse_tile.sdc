@@ -22,6 +22,11 @@ set_timing_derate -late 1.05
 # write_timing_model would add the driver's delay to every arc of the model.
 if {![info exists ::cse_tile_views]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+} else {
+    # Slow late input edges (the strip drives ft_bcast_south with up to 64 ps at SS) keep setup
+    # through the views pessimistic. Early edges stay ideal, which is the safe side for hold.
+    set_input_transition -max 30 [all_inputs -no_clocks]
+    set_input_transition -max 70 [get_ports ft_bcast_south_*]
 }
 set_load 5 [all_outputs]
 
