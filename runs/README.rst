@@ -268,14 +268,48 @@ Area is the placed instance area with taps, as the flow reports it.
      - 0
      - 3,354
      - ``15-release.rst``
+   * - r4 trial
+     - cse
+     - r4's inputs with the scan data repeaters, from placement to GDS on 1.0's synthesis and tile views, ECO without its new margin (trial, not signed off)
+     - +18.9
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - not read
+     - ``17-tile-input-edges.rst``
+   * - p7
+     - cse_tile
+     - ``make release`` at 9ab1290: 20% slew margin in repair, views with early FF delay arcs and a 30 ps input edge; GDS, sign-off --record and --release (PASS)
+     - +11.0
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 4,869
+     - ``20-release-1.1.rst``
+   * - r5
+     - cse
+     - ``make release`` at 9ab1290: p7's views, scan data repeaters, ECO with 15% slew margin (5 cells to SLVT, 2 buffers); GDS, sign-off --record and --release (PASS), every own check and the hand-off accuracy pass
+     - +15.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,374
+     - ``20-release-1.1.rst``
 
 Figures of p6, r1 and r2 from sign-off where it ran: the tile's slack is
 sign-off's, the top's setup is the flow's final report and its hold the
-flat timing check. The r3d final, p6 (release) and r4 rows are sign-off's
-throughout, with the cell area as sign-off reports it. The r3 global-route rows give the flow's
+flat timing check. The r3d final, p6 (release), r4, p7 and r5 rows are sign-off's
+throughout, with the cell area as sign-off reports it. The r4 trial row gives
+the flow's ECO round (worst slack after its repair). The r3 global-route rows give the flow's
 repair table (worst slack and endpoint TNS) at the end of global route.
 
-Other records: ``01-tile-synthesis.rst`` (cell count and outline),
+Other records: ``16-view-arcs.rst`` (delay arcs of the views),
+``18-slew-margin.rst`` (slew margin on the 1.0 databases),
+``19-port-reference.rst`` (reference of the port budgets),
+``01-tile-synthesis.rst`` (cell count and outline),
 ``02-throughput-mixed-sets.rst`` (bank segments),
 ``03-verilator-slice-write.rst`` (a simulator fault in the mutant run),
 ``09-tile-signoff-timing-layout.rst`` (sign-off's timing, layout and logic
