@@ -8,23 +8,29 @@ twice were merged. Every fix below is part of ``doc/specification.rst``.
 Bench runs are named by their plusargs.
 
 The status of each row names the run it rests on. The release run is one
-``make release`` of commit 9c84a04 from a fresh clone, tile p6 and top r4
-(``runs/15-release.rst``), in which both levels give SIGNOFF PASS in the
+``make release`` of commit 9ab1290 from a fresh clone, tile p7 and top r5
+(``runs/20-release-1.1.rst``), in which both levels give SIGNOFF PASS in the
 record runs and at the release bars, all ten bench runs pass in sign-off's
 bench check, and the workload gives ``bench_pairs_per_cycle`` = 64
 (``runs/signoff.csv``). In it, sign-off's coverage check gives 99.7% of the
-lines and 99.6% of the branches of the top and all of the tile's; the top's
-mutant draw catches 30 of 30 over all modules and 20 of 20 in control logic,
-with 2 set aside by sign-off (one of them the drain shift enable mutant that
-the top's bench does not reach, README), and the tile's catches all of its
-mutants. The four-state reset simulation (``make reset-sim``) passes in the
-own checks of the release run.
+lines and 99.6% of the branches of the top and all of the tile's. The top's
+mutant draw catches 30 of 30 over all modules and 20 of 20 in control logic.
+Sign-off set one mutant aside (``u_particle_ram_b.enable`` stuck at 1) and
+proved the drain shift enable mutant, which the top's bench does not reach,
+equivalent. The tile's draw catches all of its mutants. The four-state reset
+simulation (``make reset-sim``) passes in the own checks of the release run.
 
 Row T1 comes from a throughput measurement on the RTL
 (``runs/02-throughput-mixed-sets.rst``), not from the review. Its fix changed
 the architecture, so the requirements, the specification and the interface
 were read again in the same way, with cases worked through them cycle by
 cycle and nothing run. Rows S1 and S2 are the findings of that reading.
+
+Rows H1 to H3 come from measurements on the routed databases and hand-off
+views of release 1.0 (``runs/16-view-arcs.rst``, ``runs/17-tile-input-edges.rst``
+and ``runs/18-slew-margin.rst``), not from the review. Their fixes are in the
+views, the top's layout and the repair margins, and the architecture did not
+change. Release 1.1 carries them.
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +119,9 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - sign-off grid and ir checks, both levels
      - grid and ir pass in the release run, with every tile loaded with its
        own run's power and the supplies fed at the bumps: the tile's drop is
-       0.44% (p6) and the top's 1.175% on VDD and 1.04% on VSS, estimates because of the SRAMs' power (r4,
-       ``runs/15-release.rst``). r1 had 2.72% and 3.30% with 1.6 um M8 and
+       0.48% on VDD and 0.46% on VSS (p7) and the top's 0.91% on VDD and
+       1.04% on VSS, estimates because of the SRAMs' power (r5,
+       ``runs/20-release-1.1.rst``). r1 had 2.72% and 3.30% with 1.6 um M8 and
        M9 straps (``runs/11-top-route-signoff.rst``), before the 2 um straps
        every 7.2 um of r2 (``runs/12-top-r2.rst``)
    * - R9
@@ -126,7 +133,7 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - global and detailed route of the top, sign-off's routing check
      - the top's global route ends without overflow and its detailed route
        with no violation, and sign-off's routing, DRC and LVS checks pass
-       (r4, ``runs/15-release.rst``, where the DRC deck ran on 226 of 1,128
+       (r5, ``runs/20-release-1.1.rst``, where the DRC deck ran on 226 of 1,128
        windows and LVS traced metal to the cells' pins, since ASAP7 has no
        LVS deck)
    * - Case 1
@@ -145,9 +152,9 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - Maximum and minimum budgets on every neighbour port, so hold cells sit
        inside the tiles.
      - the tile's hold at FF on its port budgets, the top's flat timing
-     - the tile meets hold at FF in sign-off (+12.1 ps, p6), and flat timing
-       of the release run across both levels gives +9.69 ps of hold at FF,
-       +79.6 ps on the tile-to-tile paths (r4, ``runs/15-release.rst``)
+     - the tile meets hold at FF in sign-off (+11.0 ps, p7), and flat timing
+       of the release run across both levels gives +8.10 ps of hold at FF,
+       +81.53 ps on the tile-to-tile paths (r5, ``runs/20-release-1.1.rst``)
    * - Case 3
      - The top's IR analysis sees the tiles without their power, so the drop
        over the tile area reads as almost nothing.
@@ -155,23 +162,26 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
      - Every tile instance carries the tile's workload power, and the
        analysis fails if a tile draws nothing.
      - the top's ir check with tile power
-     - sign-off's top ir check loads every tile instance with the 16.76 mW of
-       the tile's own run (p6) and passes in the release run at 1.175% on VDD
-       and 1.04% on VSS (estimates, because of the SRAMs' power) (r4, ``runs/15-release.rst``)
+     - sign-off's top ir check loads every tile instance with the 16.80 mW of
+       the tile's own run (p7) and passes in the release run at 0.91% on VDD
+       and 1.04% on VSS, estimates because of the SRAMs' power (r5,
+       ``runs/20-release-1.1.rst``)
    * - Case 4
      - Port delays counted from the ``clk`` pin turn the top's 350 ps of
        insertion into a 350 ps hold requirement at FF on every input.
      - medium
-     - Port delays count from the mean clock arrival at the port registers.
+     - Port delays count from the clock pin of one reference register, from
+       its late arrival for setup and its early arrival for hold
+       (``runs/19-port-reference.rst``).
      - sign-off port budgets, both levels
      - sign-off's whole timing run of the release run passes every port
-       budget at both levels (top worst +12.4 ps on ``scan_out[26]``), and
-       flat timing, which takes the port reference over every flop and SRAM
-       clock pin of both levels, gives +8.47 ps on the port paths; the tree reaches the
-       registers at 401.3 ps and the SRAMs at 426.6 ps at most (r4,
-       ``runs/15-release.rst``). r3d had missed flat timing by 0.42 ps on
-       ``m_axis_tready`` before the ECO round kept a setup margin on port
-       paths
+       budget at both levels (top output paths +16.6 ps at worst, on
+       ``scan_out[26]``), and flat timing, which takes the port reference over
+       every flop and SRAM clock pin of both levels, gives +12.14 ps on the
+       port paths. The tree reaches the registers at 399.4 ps and the SRAMs
+       at 425.2 ps at most (r5, ``runs/20-release-1.1.rst``). r3d had missed
+       flat timing by 0.42 ps on ``m_axis_tready`` before the ECO round kept a
+       setup margin on port paths
    * - Case 5
      - A bank under replay that takes no word until its replay ends stalls a
        long in-reach stream at every bank switch, and the workload falls below
@@ -227,3 +237,52 @@ cycle and nothing run. Rows S1 and S2 are the findings of that reading.
        cycles, so admission waits)
      - passes in the release run. The exact case ran only in a scratch run,
        which left no record
+   * - H1
+     - At FF hold the 1.0 views were optimistic at their outputs, the tile
+       view by up to 19.07 ps (``bcast_east_data[19]``, against the 20 ps
+       bar) and the block view by up to 16.94 ps (``scan_out[28]``) and
+       14.90 ps (``m_axis_tvalid``). ``write_timing_model`` fills every delay
+       arc from the late arrival, and the chip reads the same table for hold.
+     - high
+     - The derate step measures the early and late arrival of every output in
+       the view session and moves each delay table of the FF view onto the
+       early arrival. It stops unless the table reads the late arrival within
+       0.01 ps. The SS and TT views keep the late arrival.
+     - ``make handoff-accuracy``, ``make model-accuracy``, ``make
+       derate-views-bad-case``, ``runs/16-view-arcs.rst``
+     - passes in the release run: at FF hold the block view is +0.99 to
+       -3.06 ps from flat timing over 208 ports and the tile view -1.06 to
+       -4.52 ps over 699 paths (r5, p7, ``runs/20-release-1.1.rst``)
+   * - H2
+     - Both levels' views assume an ideal edge at every input. On 1.0 the
+       long routes to the upper tiles' ``scan_in`` pins gave edges of up to
+       372 ps, over Liberty's 320 ps limit and seen only flat, and the block
+       view was up to 49.42 ps optimistic at SS setup (``scan_in[19]``). The
+       strip drives ``ft_bcast_south`` with a 64 ps edge, and the tile view
+       was +14.95 ps optimistic on the broadcast feedthrough.
+     - high
+     - Each tile chain gets a ``BUFx6f`` at its port, a ``BUFx6f`` repeater
+       in the strip for the upper row and a ``BUFx4f`` below the tile pin.
+       The tile view is written with a late edge of 30 ps at every input and
+       70 ps at ``ft_bcast_south``, with ideal early edges.
+     - ``make handoff-accuracy``, ``make model-accuracy``,
+       ``runs/17-tile-input-edges.rst``
+     - passes in the release run: at SS setup the block view is +5.64 to
+       -9.91 ps from flat timing and the tile view +3.83 to -12.96 ps, and
+       the edges at the tiles' ``scan_in`` pins are 9.1 to 18.4 ps (r5, p7,
+       ``runs/20-release-1.1.rst``)
+   * - H3
+     - 1.0 passed sign-off's electrical check with the top's worst data slew
+       at 313.05 ps, 97.8% of the 320 ps limit (``u_collector/_1655_/A``),
+       after an ECO that repaired slew without margin, and the tile at
+       302.7 ps on a scan enable leaf net. What a level's own extraction does
+       not see can take such a pin over the limit.
+     - medium
+     - Every pin at most 90% of its slew limit at SS (288 ps) and every net
+       at most 90% of its capacitance limit. The top's ECO repairs with 15%
+       slew and 10% capacitance margin, and the tile's placement repair keeps
+       20% slew margin.
+     - ``make slew-margin`` and its bad case, ``runs/18-slew-margin.rst``
+     - passes in the release run: worst slew 248.0 ps (77.5%) in the tile and
+       260.4 ps (81.4%) at the top, and no net at 75% of its capacitance
+       limit (p7, r5, ``runs/20-release-1.1.rst``)

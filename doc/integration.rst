@@ -11,13 +11,12 @@ the top's own logic and four SRAMs. The ports and their behaviour are
 specified in ``doc/interface.rst``, and the design in
 ``doc/specification.rst``.
 
-This is release 1.0: one ``make release`` of commit 9c84a04 from a fresh
-clone (tile p6, block r4, ``runs/15-release.rst``) gives SIGNOFF PASS at both
-levels, in the record runs and at the release bars, and every check of the
-project's own passes. Every figure below names the run that made it; unless
-it says otherwise, that is the release run r4 with its tile p6, or a
-measurement taken by hand on the same build folder beside the run's later
-parts.
+This is release 1.1: one ``make release`` of commit 9ab1290 from a fresh
+clone (tile p7, block r5, ``runs/20-release-1.1.rst``) gives SIGNOFF PASS at
+both levels, in the record runs and at the release bars, and every check of
+the project's own passes. The same run takes every measurement that these
+notes cite, so none of them is taken by hand. Unless a figure names another
+run, it comes from the release run r5 with its tile p7.
 
 Four engines
 ============
@@ -44,7 +43,7 @@ below. Every signal pin is on the south edge, on M5, 0.24 um deep. The
 the result banks, so neither stream crosses the strip. The scan pins are
 spread along the whole edge.
 
-.. list-table:: Signal pins on the south edge, west to east, by the x of each pin's west edge (hand-off LEF of r4)
+.. list-table:: Signal pins on the south edge, west to east, by the x of each pin's west edge (hand-off LEF of r5)
    :header-rows: 1
    :widths: 34 10 56
 
@@ -116,7 +115,7 @@ the top's tree runs as a trunk along the strip with a branch up each outer
 vertical channel to the tiles' own trees. ``clk`` must run while ``rst_n`` is
 low.
 
-.. list-table:: Clock arrival from the ``clk`` pin
+.. list-table:: Clock arrival from the ``clk`` pin (ps)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -125,51 +124,51 @@ low.
      - TT
      - FF
    * - Stream input port registers (``s_axis``, 68), earliest to latest
-     - 367.2 to 374.5 ps
-     - 274.5 to 281.9 ps
-     - 223.0 to 231.7 ps
+     - 357.57 to 366.68
+     - 267.98 to 278.82
+     - 218.11 to 229.94
    * - Stream output port registers (``m_axis``, 133), earliest to latest
-     - 368.8 to 393.7 ps
-     - 276.3 to 301.1 ps
-     - 225.2 to 250.1 ps
+     - 361.89 to 392.83
+     - 272.10 to 303.26
+     - 222.28 to 253.82
    * - Scan port registers (72), earliest to latest
-     - 363.7 to 396.6 ps
-     - 277.0 to 301.0 ps
-     - 225.5 to 248.1 ps
+     - 349.47 to 396.95
+     - 268.15 to 302.02
+     - 218.24 to 250.96
    * - Every flop of both levels (29,565), earliest to latest
-     - 352.4 to 401.3 ps
-     - 262.3 to 307.2 ps
-     - 212.5 to 255.6 ps
+     - 342.27 to 399.40
+     - 261.12 to 308.40
+     - 212.30 to 258.14
    * - Mean over every flop
-     - 376.6 ps
-     - 289.4 ps
-     - 240.9 ps
+     - 367.94
+     - 282.51
+     - 235.00
    * - Skew over every flop
-     - 48.9 ps
-     - 44.9 ps
-     - 43.0 ps
+     - 57.13
+     - 47.28
+     - 45.84
    * - SRAM clock pins (4), earliest to latest
-     - 381.7 to 426.6 ps
-     - 288.7 to 331.9 ps
-     - 236.0 to 279.8 ps
+     - 371.60 to 425.19
+     - 281.89 to 333.64
+     - 232.03 to 283.11
    * - Insertion, latest clock pin of both levels (an SRAM)
-     - 426.6 ps
-     - 331.9 ps
-     - 279.8 ps
+     - 425.19
+     - 333.64
+     - 283.11
 
 These are the late rising-edge arrivals in ``func``, from ``make
-clock-arrival`` on r4: both routed netlists with their parasitics, each tile
+clock-arrival`` on r5: both routed netlists with their parasitics, each tile
 instance with the tile's SPEF, one corner a session. The SRAMs have typical
 models only, which the SS and FF sessions read, so their rows are estimates.
-Flat timing of r4 gives the same insertion (426.6 ps at SS, 279.8 ps at FF).
+Flat timing of r5 gives the same insertion (425.2 ps at SS, 283.1 ps at FF).
 It counts the SRAM clock pins with the flops, which gives its block skew of
-74.2 ps at SS and 67.3 ps at FF. Its mean late arrival over both (376.6 ps
-at SS, 240.8 ps at FF) is not the reference of the port budgets, which the
+82.9 ps at SS and 70.8 ps at FF. Its mean late arrival over both (367.9 ps
+at SS, 235.0 ps at FF) is not the reference of the port budgets, which the
 next subsection gives.
 
-Sign-off of r4 measured 43.7 ps of skew over the top's own registers at SS,
-with the tile views standing for the tiles. The limits are 595 ps of
-insertion and 100 ps of skew across the block.
+Sign-off of r5 measured 45.0 ps of skew over the top's own registers, with
+the tile views standing for the tiles. The limits are 595 ps of insertion and
+100 ps of skew across the block.
 
 The Liberty views contain the whole tree. They are written with the routed
 tree and its extracted parasitics, with no source latency, so every arc counts
@@ -191,7 +190,7 @@ one. Sign-off reads the top's database with the tile's view, and in that
 session ``at_mean_arrival`` leaves the blocks (the tiles and the SRAMs) out,
 so it counts the 2,941 flops of the strip alone.
 
-.. list-table:: Reference register at SS in ``func`` (``make port-reference`` on r4)
+.. list-table:: Reference register at SS in ``func`` (``make port-reference`` on r5, ps)
    :header-rows: 1
    :widths: 26 22 28 8 8 8
 
@@ -203,36 +202,40 @@ so it counts the 2,941 flops of the strip alone.
      - Middle
    * - as sign-off reads the block (top database, tile view, OpenROAD)
      - 2,941 strip flops
-     - ``u_config/reach_triple[2]$_SDFFE_PN0P_/CLK``
-     - 325.7 ps
-     - 375.7 ps
-     - 350.7 ps
+     - ``u_collector/write_data[226]$_DFFE_PP_/CLK``
+     - 318.01
+     - 367.20
+     - 342.61
    * - flat (both netlists and parasitics, OpenSTA)
      - 29,565 flops and 4 SRAM clock pins
-     - ``u_tile_r1c3/g_point[2].u_point/table_triple[6]$_DFF_P_/CLK``
-     - 325.0 ps
-     - 376.7 ps
-     - 350.9 ps
+     - ``u_tile_r0c1/g_point[6].u_point/interpolate_middle[15]$_DFF_P_/CLK``
+     - 317.41
+     - 367.69
+     - 342.55
 
-Sign-off reports the middle (350.7 ps) as its clock arrival and latency, and
-its port skew of 16.0 ps is the distance of the farthest port register
-(``u_streamer/skid_data[50]``, 366.7 ps) from that middle. The clock arrival
-table above gives late arrivals, and its mean over every flop is 376.6 ps. The
-26 ps between the two figures is therefore 25.0 ps between the early and the
-late analysis at the reference register, which the 5% derates of the
-constraints open along the whole tree, and 0.9 ps from the flops that each
-mean takes in. Taken the same way, the two sessions agree within 1.1 ps,
-and the port paths pass on either reference (+12.4 ps by sign-off, +8.47 ps
-flat). The view session on sign-off's own SS extraction gives the same figures to
-0.01 ps, so the parasitics play no part.
+Sign-off reports the middle (342.6 ps) as its clock arrival and latency. Its
+port skew of 22.4 ps at SS is the distance of the farthest port register
+(``u_streamer/skid_data[44]``, 365.0 ps) from that middle. The clock arrival
+table above gives late arrivals, and its mean over every flop is 367.94 ps.
+Of the 25.3 ps between the two figures, 24.59 ps lie between the middle and
+the late arrival at the reference register, which the 5% derates of the
+constraints open along the whole tree, and 0.74 ps come from the flops that
+each mean takes in. Taken the same way, the two sessions agree within 0.6 ps,
+and the port paths pass on either reference (+16.6 ps on the worst output
+path by sign-off, +12.14 ps on the port paths flat). On the 1.0 build
+(``runs/19-port-reference.rst``) the view session gave the same figures on
+sign-off's own SS extraction, so the parasitics play no part. That was not
+repeated on r5.
 
 The arrivals above count from the ideal edge ahead of the ``BUFx4_ASAP7_75t_R``
-that the constraints put on every input. That driver brings the edge to the
-``clk`` pin at 23.5 ps (19.8 ps early), so sign-off's reference lies
-R = 352.3 ps after the late edge at the pin. Every stream uses this
-reference, whatever its own registers' arrival.
+that the constraints put on every input. That driver and the short net
+behind the pin bring the edge to the first cell of the tree
+(``trunk_center/A``) at 23.38 ps late and 19.75 ps early. We take this as the
+edge at the ``clk`` pin, so sign-off's reference lies
+R = 367.20 - 23.38 = 343.82 ps after the late edge at the pin. Every stream
+uses this reference, whatever its own registers' arrival.
 
-.. list-table:: Stream budgets at SS setup, counted from R = 352.3 ps after the edge at ``clk``
+.. list-table:: Stream budgets at SS setup, counted from R = 343.82 ps after the edge at ``clk``
    :header-rows: 1
    :widths: 34 18 20 28
 
@@ -242,20 +245,20 @@ reference, whatever its own registers' arrival.
      - Delay at the macro's pins in a chip SDC
    * - ``s_axis_tdata``, ``_tvalid``, ``_tuser``, ``_tlast``
      - 400 ps input delay
-     - 367.2 to 374.5 ps
-     - output delay 136.7 ps
+     - 357.57 to 366.68 ps
+     - output delay 145.2 ps
    * - ``s_axis_tready``
      - 400 ps output delay
-     - 369.9 ps
-     - input delay 841.3 ps
+     - 359.43 ps
+     - input delay 832.8 ps
    * - ``m_axis_tdata``, ``_tvalid``, ``_tlast``
      - 355 ps output delay
-     - 368.8 to 393.3 ps
-     - input delay 886.3 ps
+     - 362.85 to 392.82 ps
+     - input delay 877.8 ps
    * - ``m_axis_tready``
      - 355 ps input delay
-     - 368.8 to 393.7 ps
-     - output delay 181.7 ps
+     - 361.89 to 392.83 ps
+     - output delay 190.2 ps
 
 A chip run that leaves the macro as a black box holds it to these budgets
 with delays at the macro's pins, counted from the edge at its ``clk`` pin.
@@ -263,20 +266,20 @@ An input with budget B must reach the pin no later than R + B after that
 edge, which is an output delay of 889 - B - R against the next edge. An
 output with budget B leaves the chip B before the reference of the next
 cycle, which is an input delay of 889 - B + R against the launching edge.
-For example, the particles must reach ``s_axis_tdata`` by 752.3 ps after the
+For example, the particles must reach ``s_axis_tdata`` by 743.8 ps after the
 edge at ``clk``. In OpenSTA the edge at the pin can be named with
 ``-reference_pin``, as below for an instance ``u_cse`` (not run on a chip).
 
 .. code-block:: tcl
 
-   set_output_delay -clock clk -max 136.7 -reference_pin [get_pins u_cse/clk] \
+   set_output_delay -clock clk -max 145.2 -reference_pin [get_pins u_cse/clk] \
      [get_pins {u_cse/s_axis_tdata[*] u_cse/s_axis_tvalid u_cse/s_axis_tuser u_cse/s_axis_tlast}]
 
 With the Liberty views loaded these delays are not needed, because the check
 arcs already hold the reference. Note that the chip's own driver gives the
 pin another edge rate than the ``BUFx4``, which moves the tree's delays a
 little. We have not measured by how much. The minimum delays of 0 ps count
-from the early arrival at the same register (325.7 ps at SS, 305.9 ps after
+from the early arrival at the same register (318.0 ps at SS, 298.3 ps after
 the early edge at ``clk``). ``make port-reference`` measures SS only, so the
 reference at FF, where hold is checked, is not given here.
 
@@ -287,7 +290,7 @@ The port budgets of the constraints count from the clock pin of one strip
 register that ``at_mean_arrival`` picks (``constraints/cse.sdc``), not from
 the ``clk`` pin: maximum delays from the late arrival there, minimum delays
 from the early one. A 400 ps input budget therefore lets the data reach the
-pin up to 752.3 ps after the edge at ``clk`` at SS (Reference of the port
+pin up to 743.8 ps after the edge at ``clk`` at SS (Reference of the port
 budgets, above). The Liberty's check arcs give the exact requirement at each
 pin, so the chip times the macro with them and needs the budgets only for its
 own planning.
@@ -316,9 +319,9 @@ own planning.
      - input or output delay
 
 Every minimum is 0 ps. Sign-off times the macro with a ``BUFx4_ASAP7_75t_R``
-driving each input and 5 fF on each output. The Liberty views are written
-without the driver, because ``write_timing_model`` would add its delay to
-every arc, so their check arcs assume a sharp input edge. In ``shift`` every
+driving each input and 5 fF on each output. The block's Liberty views are
+written without the driver, because ``write_timing_model`` would add its delay
+to every arc, so their check arcs assume a sharp input edge. In ``shift`` every
 port has 20% of the 5.0 ns period.
 
 Reset
@@ -376,7 +379,7 @@ The macro is full scan with 36 chains, each with its own ``scan_in`` and
 strip owns chains 32 to 35. ``clk`` is also the shift clock, and every point's
 clock gates open while ``scan_en`` is high.
 
-.. list-table:: Chains (runs p6 and r4)
+.. list-table:: Chains (runs p7 and r5)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -409,15 +412,15 @@ Power
 
 The macro has one supply, ``VDD``, and its ground, ``VSS``. Their pins are the
 M9 straps of the macro's mesh, 2 um wide and every 7.2 um for each rail, with
-M8 straps of the same pitch below them (r4). Signals stay on M1 to M7.
+M8 straps of the same pitch below them (r5). Signals stay on M1 to M7.
 
 The static drop limit is 3% per rail, shared as 0.5% in the tile and 2.5% at
-the top, because the drops of the two levels add. Sign-off measured 0.44% in
-the tile (p6) and 1.175% on ``VDD`` and 1.04% on ``VSS`` at the top (r4), at
-the TT workload power, with every tile at its own run's 16.76 mW and each
-SRAM at its Liberty's power plus 6 mW. The SRAMs' share makes the top's drop
-an estimate. The top's figures hold only for supplies fed from
-bumps at the points that ``scripts/power_sources.tcl`` derives and
+the top, because the drops of the two levels add. Sign-off measured 0.48% on
+``VDD`` and 0.46% on ``VSS`` in the tile (p7), and 0.91% on ``VDD`` and 1.04%
+on ``VSS`` at the top (r5), at the TT workload power, with every tile at its
+own run's 16.80 mW and each SRAM at its Liberty's power plus 6 mW. The SRAMs'
+share makes the top's drop an estimate. The top's figures hold only for
+supplies fed from bumps at the points that ``scripts/power_sources.tcl`` derives and
 ``signoff/cse.toml`` states. They are 16 um pads, in rows 28.89 um apart that
 take turns between the rails, 40 pads per rail. The drop in the chip's own
 grid, package and bumps comes on top of the 3%.
@@ -449,38 +452,40 @@ the drop run again with its own map.
      - TT
      - FF
    * - ``cse``, one engine
-     - 160.1 mW
-     - 182.7 mW
-     - 231.9 mW
+     - 160.3 mW
+     - 183.0 mW
+     - 232.2 mW
    * - of which the eight tiles
-     - 113.2 mW
-     - 134.1 mW
-     - 179.3 mW
+     - 113.5 mW
+     - 134.4 mW
+     - 179.7 mW
    * - of which the four SRAMs (estimate)
      - 36.7 mW
      - 36.7 mW
      - 36.7 mW
    * - ``cse_tile``, one tile
-     - 14.2 mW
-     - 16.8 mW
-     - 22.4 mW
+     - 14.19 mW
+     - 16.80 mW
+     - 22.46 mW
    * - leakage of one tile
      - 0.47 mW
      - 0.05 mW
      - 0.03 mW
 
 Each figure is one sign-off power run (``make power-corners``) on the
-workload, at the signed-off period, with extracted parasitics, on the
-release build (p6 and r4), taken by hand from the commit that adds the
-target. The TT figures equal those of the record runs. At the top, every
-tile counts at the tile's total of the same corner. The SRAMs count with
-their Liberty's typical power plus a set 6 mW each, the same at every
-corner, so their share and every total of the engine are estimates. The SS
+workload, at the signed-off period, with extracted parasitics. ``make
+release`` runs them at both levels on its own build (p7 and r5) and lists
+them in ``build/checks/power_corners/summary.txt``. The TT figures equal
+those of the record runs. At the top, every tile counts at the tile's total
+of the same corner, so the tiles' row is eight times the tile's total and
+the SRAMs' row is the rest of the macro power. The SRAMs count with their
+Liberty's typical power plus a set 6 mW each, the same at every corner, so
+their share and every total of the engine are estimates. The SS
 corner is the hot one, which explains its leakage. The drop figures above
 are at TT, and the drop was not analysed at SS or FF.
 
 The abstract obstructs M1 to M9 from x = 0.133 to 460.217 um and from
-y = 0 to 229.901 um (hand-off LEF of r4), so the chip routes nothing across the macro and
+y = 0 to 230.009 um (hand-off LEF of r5), so the chip routes nothing across the macro and
 reaches its supply only through the M9 pins from above.
 
 What the views leave out
@@ -491,29 +496,20 @@ What the views leave out
   estimate.
 * The block's Liberty is written with the tile's Liberty standing in for each
   tile, so the block view's arcs into and out of a tile (the scan pins of
-  chains 0 to 31) rest on an abstract and are estimates. The tile view's
-  checks are scalars at a sharp edge, while the long routes to the upper
-  tiles' ``scan_in`` pins arrive with a slow edge. We take this to be why
-  the block view is optimistic at SS on those ports (measured below, not
-  shown arc by arc).
-* A Liberty delay arc holds one table for each transition, and
-  ``write_timing_model`` fills it from the late analysis. At FF the view's
-  earliest clock-to-output is then later than the block's own. We take this
-  to be why the view is optimistic for hold at the outputs (measured below,
-  not shown arc by arc).
-* ``make handoff-accuracy`` measures the block view against flat timing of
-  both netlists at every port, as the slack from the view less the flat
-  slack. On the release build (r4) the view is up to 49.4 ps optimistic at SS
-  setup (``scan_in[19]``, the scan inputs of the upper tiles), within
-  0.01 ps on the stream inputs and 0.5 ps on the stream outputs, and up to
-  16.9 ps optimistic at FF hold (``scan_out[28]``; ``m_axis_tdata`` 10.2 to
-  13.2 ps, ``m_axis_tvalid`` 14.9 ps, ``s_axis_tready`` 11.1 ps). At FF the
-  scan inputs are pessimistic by up to 19.6 ps (``scan_in[16]``). A chip that
-  times hold on the stream outputs from the fast view should keep about
-  15 ps of margin there.
-* The Liberty views hold the ``func`` mode only, with scalar check arcs at a
-  sharp input edge, and no power or leakage. ``shift`` is timed from the
-  netlist, the SPEF and the mode's SDC.
+  chains 0 to 31) rest on an abstract and are estimates.
+* A Liberty delay arc holds one table for each output transition, and the
+  chip reads the same table in its early and its late analysis. The SS and TT
+  views carry the late arrival. The FF views, which the chip reads for hold,
+  carry the early one (``runs/16-view-arcs.rst``). Their transition tables
+  still come from the late analysis.
+* The tile view is written with a late edge of 30 ps at every input other
+  than the clock and 70 ps at ``ft_bcast_south``, which the strip drives with
+  a slow edge, and with ideal early edges, which is the safe side for hold
+  (``runs/17-tile-input-edges.rst``). The block's own inputs are still
+  assumed to have an ideal edge.
+* The Liberty views hold the ``func`` mode only, with scalar check arcs and
+  no power or leakage. ``shift`` is timed from the netlist, the SPEF and the
+  mode's SDC.
 * The SPEF of each corner comes from one extraction. The rules hold a single
   process corner, as in sign-off, so the SS, TT and FF files are the same.
 * Each LEF is an abstract. It obstructs every layer that its level uses (M1
@@ -526,6 +522,54 @@ What the views leave out
   registers lie within a few ps of the mean arrival, and another tool or
   another reading of the parasitics can pick a different one of them.
 
+How far the views can be trusted
+--------------------------------
+
+``make handoff-accuracy`` times both levels' views against flat timing of
+both netlists with their parasitics. The block view is compared at every
+port of ``cse`` and the tile view on every neighbour and feedthrough path of
+the eight positions. Each figure is the slack from the view less the flat
+slack, so a figure above zero is optimistic. The specification's bars are at
+most +15 ps at SS setup and +5 ps at FF hold, and at least -20 ps, in both
+modes. The release run passed them at both levels, and its two modes agree
+within 0.01 ps.
+
+.. list-table:: View less flat slack in the release run (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Ports or paths
+     - SS setup
+     - FF hold
+   * - block, stream and reset inputs
+     - 0.00 to +0.01
+     - 0.00 to +0.01
+   * - block, stream outputs (``m_axis_*``, ``s_axis_tready``)
+     - +0.28 to +0.46
+     - -0.42 to -0.24
+   * - block, ``scan_in`` (36)
+     - -9.91 to 0.00
+     - -0.01 to +0.99
+   * - block, ``scan_out`` (36)
+     - +0.30 to +5.64
+     - -3.06 to -0.30
+   * - tile, neighbour paths (600)
+     - -4.35 to -1.14
+     - -1.93 to -1.06
+   * - tile, drain feedthrough (32)
+     - +1.82 to +3.83
+     - -4.52 to -3.50
+   * - tile, broadcast feedthrough (67)
+     - -12.96 to -9.17
+     - -4.39 to -2.75
+
+The block was compared at 208 ports (``scan_en`` is timed in neither run) and
+the tile on 699 paths. The worst optimism is +5.64 ps at SS on
+``scan_out[11]`` and +0.99 ps at FF on ``scan_in[0]``. The worst pessimism
+is -12.96 ps, on the broadcast feedthrough from ``u_tile_r0c0`` into
+``u_tile_r1c0``. The per-port tables are in
+``build/handoff/work/accuracy/report.txt``.
+
 Hand-off files
 ==============
 
@@ -537,8 +581,12 @@ written by ``flow/cse_tile/write_views.tcl`` and ``flow/cse/write_views.tcl``
 with each corner in an OpenROAD session of its own, because with several
 corners loaded the fast view would get the slow clock-to-output. The
 ``derate_views.tcl`` of each level then adds the 5% derates of the level's
-SDC to the setup and hold arcs, which ``write_timing_model`` leaves out. The
-block is written on the tile's derated views.
+SDC to the setup and hold arcs, which ``write_timing_model`` leaves out, and
+moves every delay arc of the FF view from the late arrival, which
+``write_timing_model`` takes for all of them, to the early one. The SS and TT
+views keep the late arrival. Each view names in a comment at its head the
+script, database and SDC that wrote it and what its arcs carry. The block is
+written on the tile's derated views.
 
 .. list-table:: Files of each level (LEVEL is ``cse`` or ``cse_tile``)
    :header-rows: 1
@@ -551,7 +599,8 @@ block is written on the tile's derated views.
    * - ``LEVEL/LEVEL.lef``
      - abstract, written in the SS session
    * - ``LEVEL/LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing views with derated check arcs
+     - timing views with derated check arcs, late delay arcs at SS and TT
+       and early ones at FF
    * - ``LEVEL/LEVEL.v``
      - routed gate-level netlist, a copy of ``6_final.v``
    * - ``LEVEL/LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
@@ -571,9 +620,10 @@ block is written on the tile's derated views.
 A mode file sets ``SIGNOFF_MODE`` and ``::clock_tree_built`` and sources the
 level's constraints in the order of ``signoff/LEVEL.toml``. A tool reads it
 with ``read_sdc`` after the netlist and the SPEF, because the port budgets
-count from the propagated clock. In the release run the whole hand-off took 8.0
-minutes on two sessions at a time (29 files and the manifest, commit 9c84a04,
-work tree clean).
+count from the propagated clock. In the release run the whole hand-off took
+340 s on two sessions at a time (29 files and the manifest, commit 9ab1290).
+The manifest counts one changed path in the work tree, ``runs/signoff.csv``,
+which the record runs rewrite.
 
 Rebuilding
 ==========

@@ -135,9 +135,12 @@ The top's worst setup path is now inside the strip
 (``u_config/multiply_scale[10]`` to ``u_feeder/partial[0][39]``, +15.2 ps),
 its port paths are at +16.6 ps (``u_tile_r1c2/scan_out[2]`` to
 ``scan_out[26]``), and its worst hold is the feeder's write into
-``u_particle_ram_a`` (+8.1 ps at FF). The tile's worst setup path fell by
-4.6 ps with the 20% slew margin, which placed larger buffers on the scan
-enable leaves. Coverage is 99.72% of lines and 99.58% of branches at the top,
+``u_particle_ram_a`` (+8.1 ps at FF). The tile's worst setup path is now
+``rst_n`` to a clock gate's enable (``g_point[1].u_point/u_shadow_gate``,
++11.0 ps against the 450 ps reset budget), where 1.0's was a register path
+inside a point (+15.6 ps), and its worst hold is ``scan_in[0]`` into a scan
+input (+11.0 ps). The tile's only flow change is the 20% slew margin of its
+repair, and we have not traced the 4.6 ps further. Coverage is 99.72% of lines and 99.58% of branches at the top,
 100% in the tile. The mutant runs caught 30 of 30 and 20 of 20 at both
 levels. At the top, sign-off set aside mutant 10 (``u_particle_ram_b.enable``
 stuck at 1) as in 1.0, and this time proved mutant 1, the drain shift enable
@@ -201,7 +204,7 @@ Every own check passed, and every bad case failed as it must.
 The 1.0 column of the hand-off and slew figures comes from the same scripts
 run on the 1.0 build (``16-view-arcs.rst``, ``18-slew-margin.rst``); 1.0's
 own run did not judge them. The edge at every tile's ``scan_in`` pin is now
-9.2 to 11.0 ps in the lower row and 13.2 to 18.4 ps in the upper row (flat,
+9.1 to 11.0 ps in the lower row and 13.2 to 18.4 ps in the upper row (flat,
 SS), against up to 372 ps in 1.0.
 
 The block's flop skew rose from 48.9 to 57.1 ps. The early end moved from

@@ -67,7 +67,7 @@ goals, coverage and mutant checks of those runs.
 | Clock skew | 80 ps in a tile, 100 ps across the block | 26.3 ps in a tile at most; across the block 57.1 ps over the 29,565 flops, 82.9 ps with the SRAM clock pins, at SS | r5, `make flat-timing`, `make clock-arrival` |
 | Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p7, r5 |
 | Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.48% on VDD and 0.46% on VSS, top 0.91% and 1.04%, fed at the bumps (the top's are estimates, as the SRAMs' power is only their Liberty's plus a set figure) | p7, r5 |
-| Slew and capacitance margin | every pin at most 90% of its slew limit at SS (288 ps), every net at most 90% of its capacitance limit | tile 248.0 ps (77.5%), top 260.4 ps (81.4%), no net at 75% of its capacitance limit; edges at the tiles' scan_in pins 9.2 to 18.4 ps, rst_n 13 to 17 ps, scan_en 9 to 12 ps | p7, r5, `make slew-margin`, `make handoff-accuracy`, `make model-accuracy` |
+| Slew and capacitance margin | every pin at most 90% of its slew limit at SS (288 ps), every net at most 90% of its capacitance limit | tile 248.0 ps (77.5%), top 260.4 ps (81.4%), no net at 75% of its capacitance limit; edges at the tiles' scan_in pins 9.1 to 18.4 ps, rst_n 13 to 17 ps, scan_en 9 to 12 ps | p7, r5, `make slew-margin`, `make handoff-accuracy`, `make model-accuracy` |
 | Vt mix | SLVT at most 25% of cells | tile 0.3%, top 15.3%, routed | p7, r5, `make vt-mix-*` |
 | Latency | at most 11 cycles from SRAM read to the last tile | 7 cycles, both rows | `make latency` |
 | Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.72 um against 14.99 um, no top-level cell | r5, `make neighbour-routes` |
