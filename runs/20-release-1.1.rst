@@ -150,8 +150,12 @@ in the tile), and LVS found no short and no open net (29,684 at the top,
 
 Sign-off's record check holds each main figure within 2% of
 ``runs/signoff.csv``. The release runs judged 1.1 against its own record. To
-judge it against 1.0 as well, we ran both release runs again from a clone
-whose ``runs/signoff.csv`` is 1.0's, on the same build (results below).
+judge it against 1.0 as well, we ran both release runs again after the
+release, from a clone of 9cf0db0 (documents only after 9ab1290) whose
+``runs/signoff.csv`` is still 1.0's, on the same build, with their own output
+folders. Both gave SIGNOFF PASS (tile 28 checks, top 30 checks), with the
+record check at 15 of 15 items on each level, so every main figure of 1.1
+lies within 2% of 1.0's record.
 
 Own checks
 ----------
