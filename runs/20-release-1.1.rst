@@ -17,15 +17,17 @@ record:
 * the FF views of both levels carry the early arrival in their delay arcs
   (``16-view-arcs.rst``),
 * every tile scan chain gets a port buffer, a repeater and a pin buffer at
-  the top, and the tile views are written with a 30 ps late input edge (70 ps
-  at ``ft_bcast_south``) (``17-tile-input-edges.rst``),
+  the top (``17-tile-input-edges.rst``),
+* the tile views are written with a 30 ps late input edge, 70 ps at
+  ``ft_bcast_south`` (``17-tile-input-edges.rst``),
 * the top's ECO stage repairs with 15% slew and 10% capacitance margin, and
   the tile's placement repair keeps 20% slew margin (``18-slew-margin.rst``),
 * ``make signoff`` judges the hand-off accuracy and the slew margin, and
   ``make release`` runs the cited measurements.
 
 The RTL, the function and the specification's targets, budgets and margins
-are those of 1.0. The tile is run p7 and the top run r5. The record runs
+are those of 1.0, and the specification gained two bars (the hand-off
+accuracy and the slew margin). The tile is run p7 and the top run r5. The record runs
 rewrote ``runs/signoff.csv`` with the figures below, which is the file
 committed with this record.
 
@@ -46,7 +48,7 @@ From ``build/signoff_times.txt`` (started 23:40:17 UTC):
    * - tile views, three corners
      - 1.4 min
      -
-   * - top, synthesis to GDS (detailed route 18.1 min)
+   * - top, synthesis to GDS (detailed route 18.5 min)
      - 50.2 min
      - tile record run 9.1 min, tile release run 9.5 min, tile power at
        three corners 27.4 min
@@ -149,13 +151,15 @@ in the tile), and LVS found no short and no open net (29,684 at the top,
 37,076 in the tile), traced without a device deck as in 1.0.
 
 Sign-off's record check holds each main figure within 2% of
-``runs/signoff.csv``. The release runs judged 1.1 against its own record. To
+``runs/signoff.csv``, and the slacks within 2% of the period (17.8 ps). The release runs judged 1.1 against its own record. To
 judge it against 1.0 as well, we ran both release runs again after the
 release, from a clone of 9cf0db0 (documents only after 9ab1290) whose
 ``runs/signoff.csv`` is still 1.0's, on the same build, with their own output
 folders. Both gave SIGNOFF PASS (tile 28 checks, top 30 checks), with the
 record check at 15 of 15 items on each level, so every main figure of 1.1
-lies within 2% of 1.0's record.
+lies within these bounds of 1.0's record. The slacks moved by up to 4.6 ps,
+which is more than 2% of the figures but within the 17.8 ps that the check
+allows them.
 
 Own checks
 ----------
