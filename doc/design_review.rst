@@ -334,8 +334,10 @@ change. Release 1.1 carries them.
        gates of an unchanged routed tile, and from its pass 3 on it reroutes
        those clock nets. The flow's own route of the tile ended with none.
      - medium
-     - The ECO round ends after pass 2 and fails only on violations of the
-       patch's nets and cells. Whether the readings are real errors is open.
+     - The ECO round ends after pass 1 (pass 2 stopped the tile's round on
+       the release database with DRT-1231, a pin without an access point)
+       and fails only on violations of the patch's nets and cells. Whether
+       the readings are real errors is open.
      - ``runs/23-spares-eco-round.rst``
      - open: sign-off's DRC (36 of 88 windows) and routing check pass and
        name none of them

@@ -128,14 +128,17 @@ global_route -end_incremental
 
 # The router reads about a hundred M1 and M2 spacing violations between the clock nets and the
 # rails at the tile's clock gates on the unchanged release database. It leaves routed nets alone
-# in its passes 0 to 2 and from pass 3 on rips up those clock nets, so each route ends after pass
-# 2. A violation that names a net or a cell of the patch sends the patch's nets in it back for
+# in its passes 0 and 1. From pass 2 on it rips up routed nets in the violations' regions: on the
+# tile with M5 straps every 2.7 um, pass 2 stopped the round with DRT-1231 (a flop's scan enable
+# pin without an access point in this session), and pass 3 rips up the clock nets at the gates.
+# Pass 1 already cleared every violation of the new nets there, so each route ends after pass 1.
+# A violation that names a net or a cell of the patch sends the patch's nets in it back for
 # another route, three routes at most, and the others are counted.
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-lappend arguments -droute_end_iter 2
+lappend arguments -droute_end_iter 1
 
 set patched_cells [dict create]
 foreach line $lines {

@@ -140,7 +140,7 @@ because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.
   the unchanged routed tile (and 7 such at the top), which the flow's own
   route did not report. Sign-off's DRC (36 of the tile's 88 windows) and
   routing check pass. Whether they are real errors is not settled. The
-  metal-only round leaves them alone by ending the router after pass 2.
+  metal-only round leaves them alone by ending the router after pass 1.
 - The tile's worst setup path at SS is `rst_n` into a clock gate's enable
   (1.1: +11.0 ps). `runs/22-trace-skew-setup.rst` traces the 4.6 ps loss from
   1.0 to the reset leaf `reset_tree_0_0`, which repair swapped to SLVT in 1.0
