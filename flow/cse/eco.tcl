@@ -71,6 +71,63 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 utl::info FLW 980 "ECO: after repair, [sta::max_slew_violation_count] pins over their slew limit,\
   [over_margin max_slew] over 90% of it, [over_margin max_capacitance] drivers over 90% of their\
   capacitance limit (changed nets by estimate)"
+
+# Drivers that repair leaves behind a pin over 90% of its slew limit
+# repair_design judges a net by its estimate, and in release 1.2's first build it left one
+# routed scan data net at 98.4% (a BUFx3 channel repeater into a BUFx16f, 173 um of wire). A net
+# that repair did not change still has its extracted wire here, so its driver, a buffer or an
+# inverter, is sized up one step at a time until that pin's slew at SS is at most 80% of its
+# limit. A net that repair changed has only an estimate, and a pin that this cannot bring under
+# 90% is named.
+proc margin_pins {} {
+  sta::with_output_to_variable report {report_check_types -max_slew -max_count 1000000 -no_line_splits}
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line -> pin limit value]
+        && $limit > 0 && $value > 0.9 * $limit} {
+      lappend pins [list $pin $limit]
+    }
+  }
+  return $pins
+}
+# get_property gives the slew in the user's unit (ps), as report_check_types does
+proc pin_slew {pin} {
+  return [get_property [get_pins $pin] slew_max]
+}
+set sized 0
+foreach entry [margin_pins] {
+  lassign $entry pin limit
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    utl::warn FLW 992 "ECO: $pin is over 90% of its slew limit and its net has no single cell driver"
+    continue
+  }
+  set inst [[sta::sta_to_db_pin [lindex $drivers 0]] getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> kind drive vt]} {
+    utl::warn FLW 993 "ECO: $pin is over 90% of its slew limit behind [$inst getName] ($master), not a buffer"
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
+    utl::warn FLW 996 "ECO: $pin is over 90% of its slew limit behind [$inst getName], which is dont_touch"
+    continue
+  }
+  set before [pin_slew $pin]
+  foreach size {4f 6f 8 10 12f 16f} {
+    regexp {\d+} $size step
+    if {$step <= $drive || [[ord::get_db] findMaster ${kind}x${size}_ASAP7_75t_$vt] eq "NULL"} { continue }
+    replace_cell [get_cells [$inst getName]] ${kind}x${size}_ASAP7_75t_$vt
+    if {[pin_slew $pin] <= 0.8 * $limit} { break }
+  }
+  incr sized
+  utl::info FLW 994 [format "ECO: %s %.1f ps of %.0f, driver %s %s to %s, now %.1f ps" $pin $before $limit \
+    [$inst getName] $master [[$inst getMaster] getName] [pin_slew $pin]]
+  if {[pin_slew $pin] > 0.9 * $limit} {
+    utl::warn FLW 995 "ECO: $pin stays over 90% of its slew limit"
+  }
+}
+utl::info FLW 980 "ECO: after sizing $sized drivers, [over_margin max_slew] pins over 90% of their slew\
+  limit (changed nets by estimate)"
 report_worst_slack -max
 report_worst_slack -min
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
