@@ -175,6 +175,18 @@ for {set route 1} {1} {incr route} {
     if {$mine} {
       incr own
       utl::warn FLW 963 "ECO: route $route, violation on the patch: $line"
+      # The router keeps a routed net in its passes 0 and 1, so a short or a spacing violation
+      # between a patch net and a routed one comes back the same when the patch net alone is
+      # routed again. The other signal net goes back with it; rails and clock nets never do.
+      foreach source [regexp -all -inline {\S+} $sources] {
+        set source [string map {\\/ /} $source]
+        if {![regexp {^net:(.*)$} $source -> name] || [dict exists $touched $name]} { continue }
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+        dict set touched $name 1
+        dict set again $name 1
+        utl::info FLW 968 "ECO: route $route, $name goes back with the patch's net beside it"
+      }
     }
   }
   close $report
