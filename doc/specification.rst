@@ -959,7 +959,10 @@ stays. It starts from a level's signed-off routed database and a patch that
 names the spare cells to use and the connections to make and break. The round
 destroys the wires of every net that the patch touches, routes those nets
 again by incremental global and detailed routing, extracts, and writes the
-database, GDS and views. Spares that the patch does not name stay as they are.
+database, GDS and views. A routed signal net that a violation pairs with a
+patch net is routed again with it; rails and clock nets are not. The round
+records every net that it routed again. Spares that the patch does not name
+stay as they are.
 A patched tile holds in all eight instances, since they share one abstract.
 
 A patch is derived from the changed RTL: synthesise it, read the changed

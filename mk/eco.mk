@@ -14,6 +14,9 @@ ECO_TIMES = $(ECO_BUILD)/times.txt
 ECO_TILE_PATCH := eco/rehearsal/cse_tile.patch
 ECO_TOP_PATCH := eco/rehearsal/cse.patch
 ECO_SCRIPT := flow/eco/metal_eco.tcl
+# The detailed router's last pass in each level's round (flow/eco/metal_eco.tcl says why)
+ECO_TILE_END_ITER := 1
+ECO_TOP_END_ITER := 6
 
 # The rehearsal's RTL: the frozen files with the two changed ones swapped in
 ECO_TILE_RTL := $(addprefix rtl/,cse_pkg.sv cse_exp_table_pkg.sv cse_clock_gate.sv cse_point.sv) \
@@ -79,12 +82,12 @@ rehearsal-tile-round: rehearsal-tile-synth
 .PHONY: eco-tile-round-steps eco-top-round-steps
 eco-tile-round-steps:
 	$(CSE_TILE_STAGE) $(ECO_TILE_BUILD)/stamps/round.sha256 $(ECO_TILE_RESULTS)/6_final.gds \
-	    -- $(ECO_TILE_START).odb $(ECO_TILE_START).sdc $(ECO_TILE_PATCH) $(ECO_SCRIPT) \
+	    -- $(ECO_TILE_START).odb $(ECO_TILE_START).sdc $(ECO_TILE_PATCH) $(ECO_SCRIPT) mk/eco.mk \
 	    -- $(MAKE) --no-print-directory eco-tile-round-run
 
 .PHONY: eco-tile-round-run eco-top-round-run
 eco-tile-round-run:
-	$(call eco_round,cse_tile,$(ECO_TILE_RESULTS),$(ECO_TILE_START),$(call eco_tile_orfs),$(ECO_TILE_PATCH),)
+	$(call eco_round,cse_tile,$(ECO_TILE_RESULTS),$(ECO_TILE_START),$(call eco_tile_orfs,ECO_ROUTE_END_ITER=$(ECO_TILE_END_ITER)),$(ECO_TILE_PATCH),)
 
 # Views of the patched tile, one corner a session, then the derates as for the released tile
 rehearsal-tile-views: rehearsal-tile-round
@@ -103,12 +106,12 @@ rehearsal-top-round: rehearsal-top-synth
 
 eco-top-round-steps:
 	$(CSE_TILE_STAGE) $(ECO_TOP_BUILD)/stamps/round.sha256 $(ECO_TOP_RESULTS)/6_final.gds \
-	    -- $(ECO_TOP_START).odb $(ECO_TOP_START).sdc $(ECO_TOP_PATCH) $(ECO_SCRIPT) \
+	    -- $(ECO_TOP_START).odb $(ECO_TOP_START).sdc $(ECO_TOP_PATCH) $(ECO_SCRIPT) mk/eco.mk \
 	       $(ECO_TILE_RESULTS)/6_final.gds $(ECO_TILE_VIEWS_DERATED)/cse_tile_ss.lib \
 	    -- $(MAKE) --no-print-directory eco-top-round-run
 
 eco-top-round-run:
-	$(call eco_round,cse,$(ECO_TOP_RESULTS),$(ECO_TOP_START),$(call eco_top_orfs),$(ECO_TOP_PATCH),ADDITIONAL_GDS=$(abspath $(ECO_TILE_RESULTS)/6_final.gds))
+	$(call eco_round,cse,$(ECO_TOP_RESULTS),$(ECO_TOP_START),$(call eco_top_orfs,ECO_ROUTE_END_ITER=$(ECO_TOP_END_ITER)),$(ECO_TOP_PATCH),ADDITIONAL_GDS=$(abspath $(ECO_TILE_RESULTS)/6_final.gds))
 
 rehearsal-top-views: rehearsal-top-round
 	@set -euo pipefail; for corner in ss tt ff; do \

@@ -126,19 +126,27 @@ dict for {name -} $touched {
 }
 global_route -end_incremental
 
-# The router reads about a hundred M1 and M2 spacing violations between the clock nets and the
-# rails at the tile's clock gates on the unchanged release database. It leaves routed nets alone
-# in its passes 0 and 1. From pass 2 on it rips up routed nets in the violations' regions: on the
-# tile with M5 straps every 2.7 um, pass 2 stopped the round with DRT-1231 (a flop's scan enable
-# pin without an access point in this session), and pass 3 rips up the clock nets at the gates.
-# Pass 1 already cleared every violation of the new nets there, so each route ends after pass 1.
+# The router's last pass is the level's setting ECO_ROUTE_END_ITER.
+# In a fresh session the router reads about a hundred M1 and M2 spacing violations between the
+# clock nets and the rails at the tile's clock gates on the unchanged release database. It
+# leaves routed nets alone in its passes 0 and 1, and from pass 2 on it rips up routed nets in
+# the violations' regions: on the tile with M5 straps every 2.7 um pass 2 stopped the round with
+# DRT-1231 (a flop's scan enable pin without an access point in this session), and pass 3 rips up
+# the clock nets at the gates. The tile's patch routes clean in passes 0 and 1, so the tile ends
+# after pass 1. At the top two M2 shorts between patch nets and routed streamer nets at abutting
+# cells' pins came back after pass 1 on every route, with the routed nets routed again too, so
+# the top runs further passes, which may also move wires of nets that the patch did not name
+# (counted by sign-off's nets_rerouted; the clock tree's cells, places and sinks stay).
 # A violation that names a net or a cell of the patch sends the patch's nets in it back for
 # another route, three routes at most, and the others are counted.
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-lappend arguments -droute_end_iter 1
+if {![info exists ::env(ECO_ROUTE_END_ITER)] || ![string is integer -strict $::env(ECO_ROUTE_END_ITER)]} {
+  utl::error FLW 969 "ECO: ECO_ROUTE_END_ITER, the router's last pass, is not set"
+}
+lappend arguments -droute_end_iter $::env(ECO_ROUTE_END_ITER)
 
 set patched_cells [dict create]
 foreach line $lines {
