@@ -5,7 +5,8 @@
 # The toggle is the spare flop spare_g09_SDFHx1_0, whose QN net scan_spare_g09_SDFHx1_0 also
 # carries its scan chain. Nets of the release layout (read on its 6_final.odb):
 #   net6834            m_axis_tvalid, the inverter of the tvalid register's QN into the port buffer
-#   net6680            m_axis_tready behind its port buffer (input6681) and two hold buffers
+#   u_streamer/net9003 m_axis_tready behind its port buffer (input6681), two hold buffers before
+#                      it and one after it (hold9008), as the streamer itself takes it
 #   net5772            the streamer's rst_n behind the reset tree (26 sinks at x 347 to 350 um)
 #   u_streamer/_0093_  the QN of the register of bit 0 (output_data[0], m_axis_tdata[0] in the
 #                      frozen RTL)
@@ -14,12 +15,13 @@
 # m_axis_tready and rst_n; only the toggle's QN crosses to group 07 beside the data pin.
 # Earlier maps: all in group 07 put 70 um of wire on m_axis_tready and 8 skid-buffer paths up to
 # 8.2 ps past their budget; the NAND2 alone in group 09 sent the beat net 50 um to group 07 and
-# left a V5 cut spacing violation on it.
+# left a V5 cut spacing violation on it. Taken before hold9008 (net6680), m_axis_tready reached
+# the toggle 4.7 ps too early for hold at FF, since the spare flop's leaf clock arrives late.
 
 # Beat taken, inverted
 net rehearsal_beat_n
 connect spare_g09_NAND2x1_0 A net6834
-connect spare_g09_NAND2x1_0 B net6680
+connect spare_g09_NAND2x1_0 B u_streamer/net9003
 connect spare_g09_NAND2x1_0 Y rehearsal_beat_n
 
 # Next toggle: (toggle XOR beat) AND rst_n
