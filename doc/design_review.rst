@@ -296,8 +296,8 @@ change. Release 1.1 carries them.
        are.
      - ``make spare-cells`` (a resized or swapped spare fails),
        ``runs/23-spares-eco-round.rst``
-     - passes on the routed tile of the working build: 48 spare flops on
-       the clock and the chains, none resized
+     - passes in release 1.2 (p11, r8): 48 spare flops in the tile and 40 at
+       the top on the clock and the chains, none resized
    * - I2
      - ``global_connect`` leaves ``dont_touch`` cells alone, so the 456 spare
        gates and ties of the tile had no supply net (sign-off's grid check,
@@ -314,9 +314,8 @@ change. Release 1.1 carries them.
      - high
      - M5 straps every 2.7 um instead of 5.4 um.
      - sign-off ir
-     - open: the release attempt at 560cb31 fails ir on the tile (0.528%).
-       With the denser straps the working build's tile reads 0.328%; the
-       release with them is not yet run
+     - passes in release 1.2 (p11): 0.33% on VDD
+       (``runs/26-release-1.2.rst``)
    * - I4
      - An ECO round that makes its nets before the global router's
        incremental state starts leaves them without guides, and the detailed
@@ -326,21 +325,23 @@ change. Release 1.1 carries them.
      - The incremental state starts before the patch, and the round fails on
        a touched net without a wire.
      - the round's own check, sign-off LVS of the rehearsal
-     - fixed in the round; the rehearsal's sign-off on the release is not
-       yet run
+     - passes in the rehearsal's sign-off of the tile on release 1.2 (LVS,
+       routing); no touched net left open at either level
    * - I5
-     - In a fresh session the detailed router reads 108 M1 and M2 spacing
-       violations between clock nets and the rails at the tile's 16 clock
-       gates of an unchanged routed tile, and from its pass 3 on it reroutes
-       those clock nets. The flow's own route of the tile ended with none.
+     - In a fresh session the detailed router reads about a hundred M1 and
+       M2 spacing violations between clock nets and the rails at the tile's
+       16 clock gates of an unchanged routed tile (96 on release 1.2), and it
+       moves the wires of those clock nets even in passes 0 and 1 (sign-off's
+       ``nets_rerouted`` 36 in the tile's rehearsal). The flow's own route of
+       the tile ended with none.
      - medium
      - The ECO round ends after pass 1 (pass 2 stopped the tile's round on
        the release database with DRT-1231, a pin without an access point)
        and fails only on violations of the patch's nets and cells. Whether
        the readings are real errors is open.
-     - ``runs/23-spares-eco-round.rst``
+     - ``runs/23-spares-eco-round.rst``, ``runs/26-release-1.2.rst``
      - open: sign-off's DRC (36 of 88 windows) and routing check pass and
-       name none of them
+       name none of them, and the patched tile's clock tree and timing pass
    * - I6
      - The spare groups that fall on a result bank move beside it, so the
        cells in the narrow bands above and below the bank lie up to 30 um
@@ -348,4 +349,49 @@ change. Release 1.1 carries them.
      - low
      - The top's reach is derived from the bank width and stated as 35 um.
      - ``make spare-cells``
-     - passes on the working build's top after its tree (30.26 um of 35)
+     - passes in release 1.2 (r8): 30.47 um of 35
+   * - I7
+     - ``repair_design`` in the top's ECO stage judges nets by its estimate,
+       and left one routed scan data net at 314.74 ps (98.4% of 320 ps) behind
+       a BUFx3 channel repeater with 173 um of wire, in the first release run
+       of 1.2 at f30f3da.
+     - high
+     - The stage sizes up the driver of any pin that repair leaves over 90% of
+       its slew limit, on the extracted wire, until the pin is at 80%.
+     - ``make slew-margin``, ``FLW-0994`` in the ECO stage's log
+     - passes in release 1.2 (r8): BUFx10, 256.0 ps by the stage's reading,
+       worst pin of the routed top 86.3%
+   * - I8
+     - The metal-only round's pass 2 stops on the release tile with
+       ``DRT-1231`` (a flop's scan enable pin without an access point in the
+       round's session), and at the top two M2 pin-access shorts between a
+       patch net and a routed net come back after pass 1 on every route, also
+       with the routed net routed again.
+     - high
+     - The router's last pass is a level setting: pass 1 in the tile, pass 6
+       at the top. The routed net of a violation goes back with the patch's
+       net.
+     - the round's own check (``FLW-0961``), sign-off routing and LVS of the
+       rehearsal
+     - passes on release 1.2: no violation on either patch, in one route
+   * - I9
+     - A spare flop joins the register tree on the nearest leaf after the
+       tree is built, so its clock can come late: the top's toggle flop gets
+       it 63 ps after the port reference at FF, and an input path into it
+       that skips the streamer's own hold buffer missed hold by 4.7 ps.
+     - medium
+     - The patch takes ``m_axis_tready`` behind the streamer's hold buffer.
+       A patch into a spare flop has to take its inputs where the level's
+       own registers take them.
+     - sign-off slack of the rehearsal
+     - open: the round with the changed patch is not yet signed off
+   * - I10
+     - Release 1.2's block skew is 96.1 ps with the SRAM clock pins (limit
+       100) and 69.9 ps over the flops, against 82.9 and 57.1 ps in 1.1, with
+       one register tree leaf placed 65 um from its parent.
+     - medium
+     - None in 1.2. Building the register tree with the spare flops among its
+       sinks but bounded in span, or measuring the balance on the routed
+       tree, would address it.
+     - ``make flat-timing``, ``make trace-skew-setup``
+     - passes, with 3.9 ps of margin (``runs/26-release-1.2.rst``)

@@ -11,12 +11,12 @@ the top's own logic and four SRAMs. The ports and their behaviour are
 specified in ``doc/interface.rst``, and the design in
 ``doc/specification.rst``.
 
-This is release 1.1: one ``make release`` of commit 9ab1290 from a fresh
-clone (tile p7, block r5, ``runs/20-release-1.1.rst``) gives SIGNOFF PASS at
-both levels, in the record runs and at the release bars, and every check of
-the project's own passes. The same run takes every measurement that these
-notes cite, so none of them is taken by hand. Unless a figure names another
-run, it comes from the release run r5 with its tile p7.
+This is release 1.2: one ``make release`` of commit f20634a from a fresh
+clone (block r8 with its tile p11, ``runs/26-release-1.2.rst``) gives SIGNOFF
+PASS at both levels, in the record runs and at the release bars, and every
+check of the project's own passes. The same run takes every measurement that
+these notes cite, so none of them is taken by hand. Unless a figure names
+another run, it comes from the release run r8 with its tile p11.
 
 Four engines
 ============
@@ -43,7 +43,7 @@ below. Every signal pin is on the south edge, on M5, 0.24 um deep. The
 the result banks, so neither stream crosses the strip. The scan pins are
 spread along the whole edge.
 
-.. list-table:: Signal pins on the south edge, west to east, by the x of each pin's west edge (hand-off LEF of r5)
+.. list-table:: Signal pins on the south edge, west to east, by the x of each pin's west edge (hand-off LEF of r8)
    :header-rows: 1
    :widths: 34 10 56
 
@@ -124,49 +124,51 @@ low.
      - TT
      - FF
    * - Stream input port registers (``s_axis``, 68), earliest to latest
-     - 357.57 to 366.68
-     - 267.98 to 278.82
-     - 218.11 to 229.94
+     - 364.39 to 371.82
+     - 273.92 to 282.98
+     - 223.56 to 233.70
    * - Stream output port registers (``m_axis``, 133), earliest to latest
-     - 361.89 to 392.83
-     - 272.10 to 303.26
-     - 222.28 to 253.82
+     - 361.59 to 407.85
+     - 272.83 to 317.75
+     - 223.55 to 268.28
    * - Scan port registers (72), earliest to latest
-     - 349.47 to 396.95
-     - 268.15 to 302.02
-     - 218.24 to 250.96
-   * - Every flop of both levels (29,565), earliest to latest
-     - 342.27 to 399.40
-     - 261.12 to 308.40
-     - 212.30 to 258.14
+     - 351.89 to 396.88
+     - 269.85 to 301.82
+     - 219.34 to 248.86
+   * - Every flop of both levels (29,989), earliest to latest
+     - 345.65 to 415.55
+     - 263.44 to 324.10
+     - 214.90 to 273.89
    * - Mean over every flop
-     - 367.94
-     - 282.51
-     - 235.00
+     - 369.92
+     - 283.89
+     - 236.03
    * - Skew over every flop
-     - 57.13
-     - 47.28
-     - 45.84
+     - 69.90
+     - 60.66
+     - 58.99
    * - SRAM clock pins (4), earliest to latest
-     - 371.60 to 425.19
-     - 281.89 to 333.64
-     - 232.03 to 283.11
+     - 380.67 to 441.75
+     - 287.91 to 349.56
+     - 236.40 to 299.08
    * - Insertion, latest clock pin of both levels (an SRAM)
-     - 425.19
-     - 333.64
-     - 283.11
+     - 441.75
+     - 349.56
+     - 299.08
 
 These are the late rising-edge arrivals in ``func``, from ``make
-clock-arrival`` on r5: both routed netlists with their parasitics, each tile
+clock-arrival`` on r8: both routed netlists with their parasitics, each tile
 instance with the tile's SPEF, one corner a session. The SRAMs have typical
 models only, which the SS and FF sessions read, so their rows are estimates.
-Flat timing of r5 gives the same insertion (425.2 ps at SS, 283.1 ps at FF).
-It counts the SRAM clock pins with the flops, which gives its block skew of
-82.9 ps at SS and 70.8 ps at FF. Its mean late arrival over both (367.9 ps
-at SS, 235.0 ps at FF) is not the reference of the port budgets, which the
-next subsection gives.
+The flop count includes the spare flops (48 in each tile, 40 in the strip).
+The latest flop is in the strip (``u_streamer/word_data[253]``, 415.55 ps at
+SS), while the tiles' flops end at 397.42 ps. Flat timing of r8 gives the same insertion (441.8 ps at
+SS, 299.1 ps at FF). It counts the SRAM clock pins with the flops, which
+gives its block skew of 96.1 ps at SS and 84.2 ps at FF. Its mean late
+arrival over both (369.9 ps at SS, 236.0 ps at FF) is not the reference of
+the port budgets, which the next subsection gives.
 
-Sign-off of r5 measured 45.0 ps of skew over the top's own registers, with
+Sign-off of r8 measured 56.1 ps of skew over the top's own registers, with
 the tile views standing for the tiles. The limits are 595 ps of insertion and
 100 ps of skew across the block.
 
@@ -188,9 +190,9 @@ register whose middle lies nearest to their mean, and makes its clock pin the
 delay from the late arrival at that pin and each minimum delay from the early
 one. Sign-off reads the top's database with the tile's view, and in that
 session ``at_mean_arrival`` leaves the blocks (the tiles and the SRAMs) out,
-so it counts the 2,941 flops of the strip alone.
+so it counts the 2,981 flops of the strip alone.
 
-.. list-table:: Reference register at SS in ``func`` (``make port-reference`` on r5, ps)
+.. list-table:: Reference register at SS in ``func`` (``make port-reference`` on r8, ps)
    :header-rows: 1
    :widths: 26 22 28 8 8 8
 
@@ -201,41 +203,43 @@ so it counts the 2,941 flops of the strip alone.
      - Late
      - Middle
    * - as sign-off reads the block (top database, tile view, OpenROAD)
-     - 2,941 strip flops
-     - ``u_collector/write_data[226]$_DFFE_PP_/CLK``
-     - 318.01
-     - 367.20
-     - 342.61
+     - 2,981 strip flops
+     - ``u_replay/since_flag[4]$_SDFFE_PP0N_/CLK``
+     - 324.12
+     - 373.67
+     - 348.89
    * - flat (both netlists and parasitics, OpenSTA)
-     - 29,565 flops and 4 SRAM clock pins
-     - ``u_tile_r0c1/g_point[6].u_point/interpolate_middle[15]$_DFF_P_/CLK``
-     - 317.41
-     - 367.69
-     - 342.55
+     - 29,989 flops and 4 SRAM clock pins
+     - ``u_tile_r0c1/cutoff_squared[10]$_SDFFE_PN0P_/CLK``
+     - 319.16
+     - 369.77
+     - 344.47
 
-Sign-off reports the middle (342.6 ps) as its clock arrival and latency. Its
-port skew of 22.4 ps at SS is the distance of the farthest port register
-(``u_streamer/skid_data[44]``, 365.0 ps) from that middle. The clock arrival
-table above gives late arrivals, and its mean over every flop is 367.94 ps.
-Of the 25.3 ps between the two figures, 24.59 ps lie between the middle and
+Sign-off reports the middle (348.9 ps) as its clock arrival and latency. Its
+port skew of 30.0 ps at SS is the distance of the farthest port register
+(``u_streamer/skid_data[63]``, 378.9 ps) from that middle. The clock arrival
+table above gives late arrivals, and its mean over every flop is 369.92 ps.
+The 21.03 ps between the two figures are the 24.78 ps between the middle and
 the late arrival at the reference register, which the 5% derates of the
-constraints open along the whole tree, and 0.74 ps come from the flops that
-each mean takes in. Taken the same way, the two sessions agree within 0.6 ps,
-and the port paths pass on either reference (+16.6 ps on the worst output
-path by sign-off, +12.14 ps on the port paths flat). On the 1.0 build
+constraints open along the whole tree, less the 3.75 ps by which the mean
+over every flop lies below that late arrival. The flat session also counts
+the tiles' flops, whose middle lies 4.90 ps before the strip's on average, so
+it picks a tile register whose late arrival is 3.90 ps earlier than the
+view's. The port paths pass on either reference (+38.5 ps on the worst output
+path by sign-off, +28.47 ps on the port paths flat). On the 1.0 build
 (``runs/19-port-reference.rst``) the view session gave the same figures on
 sign-off's own SS extraction, so the parasitics play no part. That was not
-repeated on r5.
+repeated on r8.
 
 The arrivals above count from the ideal edge ahead of the ``BUFx4_ASAP7_75t_R``
 that the constraints put on every input. That driver and the short net
 behind the pin bring the edge to the first cell of the tree
-(``trunk_center/A``) at 23.38 ps late and 19.75 ps early. We take this as the
+(``trunk_center/A``) at 23.80 ps late and 20.13 ps early. We take this as the
 edge at the ``clk`` pin, so sign-off's reference lies
-R = 367.20 - 23.38 = 343.82 ps after the late edge at the pin. Every stream
+R = 373.67 - 23.80 = 349.87 ps after the late edge at the pin. Every stream
 uses this reference, whatever its own registers' arrival.
 
-.. list-table:: Stream budgets at SS setup, counted from R = 343.82 ps after the edge at ``clk``
+.. list-table:: Stream budgets at SS setup, counted from R = 349.87 ps after the edge at ``clk``
    :header-rows: 1
    :widths: 34 18 20 28
 
@@ -245,20 +249,20 @@ uses this reference, whatever its own registers' arrival.
      - Delay at the macro's pins in a chip SDC
    * - ``s_axis_tdata``, ``_tvalid``, ``_tuser``, ``_tlast``
      - 400 ps input delay
-     - 357.57 to 366.68 ps
-     - output delay 145.2 ps
+     - 364.39 to 371.82 ps
+     - output delay 139.1 ps
    * - ``s_axis_tready``
      - 400 ps output delay
-     - 359.43 ps
-     - input delay 832.8 ps
+     - 366.41 ps
+     - input delay 838.9 ps
    * - ``m_axis_tdata``, ``_tvalid``, ``_tlast``
      - 355 ps output delay
-     - 362.85 to 392.82 ps
-     - input delay 877.8 ps
+     - 361.59 to 396.39 ps
+     - input delay 883.9 ps
    * - ``m_axis_tready``
      - 355 ps input delay
-     - 361.89 to 392.83 ps
-     - output delay 190.2 ps
+     - 361.59 to 407.85 ps
+     - output delay 184.1 ps
 
 A chip run that leaves the macro as a black box holds it to these budgets
 with delays at the macro's pins, counted from the edge at its ``clk`` pin.
@@ -266,13 +270,13 @@ An input with budget B must reach the pin no later than R + B after that
 edge, which is an output delay of 889 - B - R against the next edge. An
 output with budget B leaves the chip B before the reference of the next
 cycle, which is an input delay of 889 - B + R against the launching edge.
-For example, the particles must reach ``s_axis_tdata`` by 743.8 ps after the
+For example, the particles must reach ``s_axis_tdata`` by 749.9 ps after the
 edge at ``clk``. In OpenSTA the edge at the pin can be named with
 ``-reference_pin``, as below for an instance ``u_cse`` (not run on a chip).
 
 .. code-block:: tcl
 
-   set_output_delay -clock clk -max 145.2 -reference_pin [get_pins u_cse/clk] \
+   set_output_delay -clock clk -max 139.1 -reference_pin [get_pins u_cse/clk] \
      [get_pins {u_cse/s_axis_tdata[*] u_cse/s_axis_tvalid u_cse/s_axis_tuser u_cse/s_axis_tlast}]
 
 With the Liberty views loaded these delays are not needed, because the check
@@ -281,14 +285,14 @@ pin another edge rate than the ``BUFx4``, which moves the tree's delays a
 little. We have not measured by how much.
 
 The minimum delays of 0 ps count from the early arrival at the reference
-register. At SS that is the register above (318.0 ps, 298.3 ps after the early
+register. At SS that is the register above (324.1 ps, 304.0 ps after the early
 edge at ``clk``). The hold target applies at FF, though, and
 ``at_mean_arrival`` picks its register afresh in every session, so sign-off's
 FF session counts from another strip flop. ``make port-reference`` times FF
-in the same two ways as SS. Sign-off's timing check of r5 at FF names the
-same pin as the view session, with a middle of 212.465 ps, in both modes.
+in the same two ways as SS. Sign-off's timing check of r8 at FF names the
+same pin as the view session, with a middle of 217.897 ps, in both modes.
 
-.. list-table:: Reference register at FF in ``func`` (``make port-reference`` on copies of r5 and p7, ps)
+.. list-table:: Reference register at FF in ``func`` (``make port-reference`` on r8, ps)
    :header-rows: 1
    :widths: 26 22 28 8 8 8
 
@@ -299,87 +303,96 @@ same pin as the view session, with a middle of 212.465 ps, in both modes.
      - Late
      - Middle
    * - as sign-off reads the block (top database, tile view, OpenROAD)
-     - 2,941 strip flops
-     - ``u_feeder/stage_value[59]$_DFF_P_/CLK``
-     - 197.18
-     - 227.75
-     - 212.47
+     - 2,981 strip flops
+     - ``u_feeder/stage_value[60]$_DFF_P_/CLK``
+     - 202.22
+     - 233.58
+     - 217.90
    * - flat (both netlists and parasitics, OpenSTA)
-     - 29,565 flops and 4 SRAM clock pins
-     - ``u_tile_r1c2/magnitude[2][5]$_DFF_P_/CLK``
-     - 203.05
-     - 235.25
-     - 219.15
+     - 29,989 flops and 4 SRAM clock pins
+     - ``u_tile_r1c2/g_point[3].u_point/gated_product[8]$_DFF_P_/CLK``
+     - 204.14
+     - 236.08
+     - 220.11
 
 The hold paths of every port family count from the early arrival at the
-view's reference, 197.18 ps, and the first cell of the tree sees the early
-edge 11.20 ps after the ideal one. The hold budgets therefore count from
-R_FF = 197.18 - 11.20 = 185.98 ps after the early edge at the ``clk`` pin.
-The flat session counts from 203.05 ps, because it also takes in the tiles'
-flops, whose early arrivals are 6.7 ps later than the strip's on average.
+view's reference, 202.22 ps, and the first cell of the tree sees the early
+edge 11.38 ps after the ideal one. The hold budgets therefore count from
+R_FF = 202.22 - 11.38 = 190.84 ps after the early edge at the ``clk`` pin.
+The flat session counts from 204.14 ps, because it also takes in the tiles'
+flops, whose early arrivals are 2.1 ps later than the strip's on average.
 
 A minimum delay of 0 ps on an input means that the data must not change
 before R_FF after the edge at ``clk``, which is a minimum output delay of
 -R_FF in the chip SDC. On an output it means that the macro's data does not
 change before R_FF after the launching edge, which is a minimum input delay of
-R_FF. The chip therefore has to hold the macro's inputs for 186 ps after its
+R_FF. The chip therefore has to hold the macro's inputs for 191 ps after its
 own edge at the ``clk`` pin, because the macro's tree delays the port
 registers by about that much.
 
-.. list-table:: Stream hold at FF, counted from R_FF = 185.98 ps after the early edge at ``clk``
+In the view session the hold paths of every stream count from 202.22 ps, so
+every stream has the same reference in the table below.
+
+.. list-table:: Stream hold at FF, counted from R_FF = 190.84 ps after the early edge at ``clk``
    :header-rows: 1
-   :widths: 34 18 20 28
+   :widths: 28 16 20 14 22
 
    * - Ports
      - Budget
      - Stream registers (early, flat)
+     - Reference after the edge at ``clk``
      - Minimum delay at the macro's pins in a chip SDC
    * - ``s_axis_tdata``, ``_tvalid``, ``_tuser``, ``_tlast``
      - 0 ps input delay
-     - 189.85 to 199.09 ps
-     - output delay -186.0 ps
+     - 194.71 to 202.48 ps
+     - 190.84 ps
+     - output delay -190.8 ps
    * - ``s_axis_tready``
      - 0 ps output delay
-     - 191.42 ps
-     - input delay 186.0 ps
+     - 196.47 ps
+     - 190.84 ps
+     - input delay 190.8 ps
    * - ``m_axis_tdata``, ``_tvalid``, ``_tlast``
      - 0 ps output delay
-     - 193.83 to 217.63 ps
-     - input delay 186.0 ps
+     - 194.20 to 220.74 ps
+     - 190.84 ps
+     - input delay 190.8 ps
    * - ``m_axis_tready``
      - 0 ps input delay
-     - 193.00 to 217.63 ps
-     - output delay -186.0 ps
+     - 194.20 to 229.56 ps
+     - 190.84 ps
+     - output delay -190.8 ps
    * - ``rst_n``
      - 0 ps input delay
-     - 190.77 ps
-     - output delay -186.0 ps
+     - 198.47 ps
+     - 190.84 ps
+     - output delay -190.8 ps
    * - ``scan_in``
      - 0 ps input delay
-     - 189.04 to 215.69 ps
-     - output delay -186.0 ps
+     - 189.96 to 215.38 ps
+     - 190.84 ps
+     - output delay -190.8 ps
    * - ``scan_out``
      - 0 ps output delay
-     - 189.39 to 215.39 ps
-     - input delay 186.0 ps
+     - 189.79 to 215.23 ps
+     - 190.84 ps
+     - input delay 190.8 ps
 
 ``scan_en`` has no timed path in either of sign-off's modes, which hold it by
 case analysis. Its minimum delay names the same pin, so a chip SDC gives it
-the same -186.0 ps. As for setup, the Liberty's FF view already holds these
+the same -190.8 ps. As for setup, the Liberty's FF view already holds these
 figures in its hold arcs, and a chip run that loads it needs none of them.
 
 .. code-block:: tcl
 
-   set_output_delay -clock clk -min -186.0 -reference_pin [get_pins u_cse/clk] \
+   set_output_delay -clock clk -min -190.8 -reference_pin [get_pins u_cse/clk] \
      [get_pins {u_cse/s_axis_tdata[*] u_cse/s_axis_tvalid u_cse/s_axis_tuser u_cse/s_axis_tlast}]
-   set_input_delay -clock clk -min 186.0 -reference_pin [get_pins u_cse/clk] \
+   set_input_delay -clock clk -min 190.8 -reference_pin [get_pins u_cse/clk] \
      [get_pins {u_cse/m_axis_tdata[*] u_cse/m_axis_tvalid u_cse/m_axis_tlast}]
 
-The FF figures were measured after the release, by ``make port-reference`` on
-copies of r5's and p7's routed databases and the tile's views of that build,
-in ``func`` only. Its SS sessions gave the figures of the release run above
-unchanged. Release 1.2 measures both corners on its own databases inside
-``make release``.
+Both corners were measured inside ``make release`` by ``make port-reference``
+on r8's and p11's routed databases and the tile's views of that build, in
+``func`` only.
 
 Port timing
 ===========
@@ -388,10 +401,17 @@ The port budgets of the constraints count from the clock pin of one strip
 register that ``at_mean_arrival`` picks (``constraints/cse.sdc``), not from
 the ``clk`` pin: maximum delays from the late arrival there, minimum delays
 from the early one. A 400 ps input budget therefore lets the data reach the
-pin up to 743.8 ps after the edge at ``clk`` at SS (Reference of the port
+pin up to 749.9 ps after the edge at ``clk`` at SS (Reference of the port
 budgets, above). The Liberty's check arcs give the exact requirement at each
 pin, so the chip times the macro with them and needs the budgets only for its
 own planning.
+
+Within these budgets the least setup slack of r8 at SS in ``func`` is
++24.6 ps at an input (``m_axis_tready``) and +38.5 ps at an output
+(``scan_out[28]``), from ``make cse-port-slack``
+(``build/checks/port_slack/func.txt``). The stream inputs other than
+``m_axis_tready`` keep at least +183.9 ps, and the stream outputs at least
++179.0 ps.
 
 .. list-table:: Port budgets in ``func`` (889 ps)
    :header-rows: 1
@@ -477,7 +497,7 @@ The macro is full scan with 36 chains, each with its own ``scan_in`` and
 strip owns chains 32 to 35. ``clk`` is also the shift clock, and every point's
 clock gates open while ``scan_en`` is high.
 
-.. list-table:: Chains (runs p7 and r5)
+.. list-table:: Chains (runs p11 and r8)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -486,10 +506,10 @@ clock gates open while ``scan_en`` is high.
      - Flops per chain
    * - 0 to 31, four per tile
      - ``scan_in[0:31]``, ``scan_out[0:31]``
-     - 832
+     - 844
    * - 32 to 35, strip
      - ``scan_in[32:35]``, ``scan_out[32:35]``
-     - 735 to 736
+     - 745 to 746
 
 Shift runs at up to 200 MHz (5.0 ns), with 1.0 ns for each port outside the
 macro and minimum delays of 0 ps. Sign-off holds ``scan_en`` constant in each
@@ -510,13 +530,13 @@ Power
 
 The macro has one supply, ``VDD``, and its ground, ``VSS``. Their pins are the
 M9 straps of the macro's mesh, 2 um wide and every 7.2 um for each rail, with
-M8 straps of the same pitch below them (r5). Signals stay on M1 to M7.
+M8 straps of the same pitch below them (r8). Signals stay on M1 to M7.
 
 The static drop limit is 3% per rail, shared as 0.5% in the tile and 2.5% at
-the top, because the drops of the two levels add. Sign-off measured 0.48% on
-``VDD`` and 0.46% on ``VSS`` in the tile (p7), and 0.91% on ``VDD`` and 1.04%
-on ``VSS`` at the top (r5), at the TT workload power, with every tile at its
-own run's 16.80 mW and each SRAM at its Liberty's power plus 6 mW. The SRAMs'
+the top, because the drops of the two levels add. Sign-off measured 0.33% on
+``VDD`` and 0.27% on ``VSS`` in the tile (p11), and 0.91% on ``VDD`` and 1.32%
+on ``VSS`` at the top (r8), at the TT workload power, with every tile at its
+own run's 16.95 mW and each SRAM at its Liberty's power plus 6 mW. The SRAMs'
 share makes the top's drop an estimate. The top's figures hold only for
 supplies fed from bumps at the points that ``scripts/power_sources.tcl`` derives and
 ``signoff/cse.toml`` states. They are 16 um pads, in rows 28.89 um apart that
@@ -550,29 +570,29 @@ the drop run again with its own map.
      - TT
      - FF
    * - ``cse``, one engine
-     - 160.3 mW
-     - 183.0 mW
-     - 232.2 mW
+     - 161.5 mW
+     - 184.3 mW
+     - 234.1 mW
    * - of which the eight tiles
-     - 113.5 mW
-     - 134.4 mW
-     - 179.7 mW
+     - 114.5 mW
+     - 135.6 mW
+     - 181.4 mW
    * - of which the four SRAMs (estimate)
      - 36.7 mW
      - 36.7 mW
      - 36.7 mW
    * - ``cse_tile``, one tile
-     - 14.19 mW
-     - 16.80 mW
-     - 22.46 mW
+     - 14.32 mW
+     - 16.95 mW
+     - 22.67 mW
    * - leakage of one tile
-     - 0.47 mW
+     - 0.48 mW
      - 0.05 mW
      - 0.03 mW
 
 Each figure is one sign-off power run (``make power-corners``) on the
 workload, at the signed-off period, with extracted parasitics. ``make
-release`` runs them at both levels on its own build (p7 and r5) and lists
+release`` runs them at both levels on its own build (p11 and r8) and lists
 them in ``build/checks/power_corners/summary.txt``. The TT figures equal
 those of the record runs. At the top, every tile counts at the tile's total
 of the same corner, so the tiles' row is eight times the tile's total and
@@ -582,8 +602,8 @@ their share and every total of the engine are estimates. The SS
 corner is the hot one, which explains its leakage. The drop figures above
 are at TT, and the drop was not analysed at SS or FF.
 
-The abstract obstructs M1 to M9 from x = 0.133 to 460.217 um and from
-y = 0 to 230.009 um (hand-off LEF of r5), so the chip routes nothing across the macro and
+The abstract obstructs M1 to M9 from x = 0.067 to 460.217 um and from
+y = 0 to 229.901 um (hand-off LEF of r8), so the chip routes nothing across the macro and
 reaches its supply only through the M9 pins from above.
 
 What the views leave out
@@ -640,31 +660,31 @@ within 0.01 ps.
      - SS setup
      - FF hold
    * - block, stream and reset inputs
-     - 0.00 to +0.01
-     - 0.00 to +0.01
+     - -0.01 to 0.00
+     - -0.01 to 0.00
    * - block, stream outputs (``m_axis_*``, ``s_axis_tready``)
      - +0.28 to +0.46
-     - -0.42 to -0.24
+     - -0.42 to -0.23
    * - block, ``scan_in`` (36)
-     - -9.91 to 0.00
-     - -0.01 to +0.99
+     - -10.15 to 0.00
+     - -0.24 to +1.00
    * - block, ``scan_out`` (36)
-     - +0.30 to +5.64
-     - -3.06 to -0.30
+     - +0.29 to +5.82
+     - -3.22 to -0.30
    * - tile, neighbour paths (600)
-     - -4.35 to -1.14
-     - -1.93 to -1.06
+     - -4.32 to -0.38
+     - -2.04 to -0.99
    * - tile, drain feedthrough (32)
-     - +1.82 to +3.83
-     - -4.52 to -3.50
+     - +1.94 to +4.05
+     - -4.66 to -3.57
    * - tile, broadcast feedthrough (67)
-     - -12.96 to -9.17
-     - -4.39 to -2.75
+     - -13.12 to -8.68
+     - -4.68 to -2.80
 
 The block was compared at 208 ports (``scan_en`` is timed in neither run) and
-the tile on 699 paths. The worst optimism is +5.64 ps at SS on
-``scan_out[11]`` and +0.99 ps at FF on ``scan_in[0]``. The worst pessimism
-is -12.96 ps, on the broadcast feedthrough from ``u_tile_r0c0`` into
+the tile on 699 paths. The worst optimism is +5.82 ps at SS on
+``scan_out[3]`` and +1.00 ps at FF on ``scan_in[5]``. The worst pessimism
+is -13.12 ps, on the broadcast feedthrough from ``u_tile_r0c0`` into
 ``u_tile_r1c0``. The per-port tables are in
 ``build/handoff/work/accuracy/report.txt``.
 
@@ -726,14 +746,45 @@ for a release. The procedure for a real change is:
    against the start database and takes the new netlist as ``files.synth``
    (``scripts/rehearsal_signoff.py`` writes one from a level's own).
 
-The round's detailed router runs passes 0 to 2 only, in which it leaves
-every routed net alone, and a net of the patch with a violation is routed
-again, three times at most. On the working build the tile's round (3 spare
-gates, 10 connections, 8 nets) took 645 s for the patch and the routing at 8
-threads on a shared machine, and its final stage about 2 minutes. Each pass
-of the router visits the whole die, about 3 minutes in the tile and 7 at the
-top. The rehearsal has not yet been signed off on a released build, so these
-times are the working build's (``runs/23-spares-eco-round.rst``).
+The round's detailed router ends after pass 1 in the tile, because its pass 2
+stops on the release database with a pin that has no access point in the
+round's session (``DRT-1231``). At the top it runs to pass 6, because pin
+access shorts between a patch net and a routed net at abutting cells come
+back after pass 1 whatever is routed again. A violation that pairs a patch
+net with a routed signal net sends both back for another route, three
+routes at most, and the round stops on any violation left on the patch.
+
+The rehearsal change (the specification's section on it) was carried out in
+this way on release 1.2's databases (``runs/26-release-1.2.rst``) and signed
+off at both levels with ``[frozen]`` and ``equiv``:
+
+.. list-table:: Rehearsal rounds on release 1.2
+   :header-rows: 1
+   :widths: 16 26 16 14 28
+
+   * - Level
+     - Spares taken
+     - Connections, nets
+     - Round time
+     - Sign-off's figures
+   * - ``cse_tile``
+     - NOR2, NAND2, XNOR2 of group 01
+     - 10, 8
+     - 13.8 min
+     - 0 cells added, moved or resized; 36 other nets rerouted, all clock
+       nets at the 16 clock gates
+   * - ``cse``
+     - flop, NAND2, XNOR2, INV, NOR2 of group 09, XOR2 of group 07
+     - 16, 13
+     - 24.9 min
+     - 0 cells added, moved or resized; the first sign-off missed hold at FF by 4.7 ps, the top is not signed off yet
+
+The round time runs from the copy of the start database to the final GDS,
+at 8 threads on a machine that was running a release beside it, so a quiet
+machine will take less. Most of it is the patch and the routing (694 s of
+825 s in the tile, 1,262 s of 1,494 s at the top), and the rest is the
+flow's final stage. Sign-off of the patched tile took 20 minutes at 4 jobs,
+and of the patched top is not recorded yet.
 
 Hand-off files
 ==============
@@ -786,7 +837,7 @@ A mode file sets ``SIGNOFF_MODE`` and ``::clock_tree_built`` and sources the
 level's constraints in the order of ``signoff/LEVEL.toml``. A tool reads it
 with ``read_sdc`` after the netlist and the SPEF, because the port budgets
 count from the propagated clock. In the release run the whole hand-off took
-340 s on two sessions at a time (29 files and the manifest, commit 9ab1290).
+439 s on two sessions at a time (29 files and the manifest, commit f20634a).
 The manifest counts one changed path in the work tree, ``runs/signoff.csv``,
 which the record runs rewrite.
 

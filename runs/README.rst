@@ -328,6 +328,66 @@ Area is the placed instance area with taps, as the flow reports it.
      - 0
      - not read
      - ``24-release-1.2-attempt.rst``
+   * - p10
+     - cse_tile
+     - ``make release`` at f30f3da (release 1.2, first run): spares, M5 straps every 2.7 um; GDS, sign-off --record (PASS)
+     - +6.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,935
+     - ``26-release-1.2.rst``
+   * - r7
+     - cse
+     - ``make release`` at f30f3da: spare flops on the built register tree; GDS, sign-off --record (PASS); own slew margin check fails (98.4% at ``wire6915/A``)
+     - +6.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,437
+     - ``26-release-1.2.rst``
+   * - p11
+     - cse_tile
+     - ``make release`` at f20634a (release 1.2): as p10; GDS, sign-off --record and --release (PASS)
+     - +6.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,935
+     - ``26-release-1.2.rst``
+   * - r8
+     - cse
+     - ``make release`` at f20634a (release 1.2): ECO stage sizes the driver of a pin over 90% of its slew limit; GDS, sign-off --record and --release (PASS), every own check and the hand-off accuracy pass
+     - +6.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,437
+     - ``26-release-1.2.rst``
+   * - e1
+     - cse_tile
+     - rehearsal round on p11 at 77e382b (3 spares, 8 nets); GDS, sign-off of the rehearsal with frozen and equiv (PASS)
+     - +6.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,935
+     - ``26-release-1.2.rst``
+   * - e2
+     - cse
+     - rehearsal round on r8 (6 spares, 13 nets); GDS, sign-off of the rehearsal: frozen and equiv pass, slack fails (hold at FF -4.7 ps into the toggle flop)
+     - not read
+     - 0
+     - -4.7
+     - 0
+     - 0
+     - 3,437
+     - ``26-release-1.2.rst``
 
 Figures of p6, r1 and r2 from sign-off where it ran: the tile's slack is
 sign-off's, the top's setup is the flow's final report and its hold the
@@ -336,7 +396,7 @@ throughout, with the cell area as sign-off reports it. The r4 trial row gives
 the flow's ECO round (worst slack after its repair). The r3 global-route rows give the flow's
 repair table (worst slack and endpoint TNS) at the end of global route.
 
-Other records: ``25-spare-flop-clock.rst`` (tile sign-off with the denser
+Other records: ``26-release-1.2.rst`` (release 1.2, the slew margin fix, the skew and setup read on 1.2, and the rehearsal on the release), ``25-spare-flop-clock.rst`` (tile sign-off with the denser
 straps, and the strip's spare flops on the built tree), ``21-rehearsal-function.rst`` (the rehearsal change's
 function), ``22-trace-skew-setup.rst`` (the 1.0 to 1.1 skew and setup
 moves), ``23-spares-eco-round.rst`` (spare cells and the metal-only round on

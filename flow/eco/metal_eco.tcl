@@ -128,12 +128,11 @@ global_route -end_incremental
 
 # The router's last pass is the level's setting ECO_ROUTE_END_ITER.
 # In a fresh session the router reads about a hundred M1 and M2 spacing violations between the
-# clock nets and the rails at the tile's clock gates on the unchanged release database. It
-# leaves routed nets alone in its passes 0 and 1, and from pass 2 on it rips up routed nets in
-# the violations' regions: on the tile with M5 straps every 2.7 um pass 2 stopped the round with
-# DRT-1231 (a flop's scan enable pin without an access point in this session), and pass 3 rips up
-# the clock nets at the gates. The tile's patch routes clean in passes 0 and 1, so the tile ends
-# after pass 1. At the top two M2 shorts between patch nets and routed streamer nets at abutting
+# clock nets and the rails at the tile's clock gates on the unchanged release database, and in
+# passes 0 and 1 it moves the wires of those clock nets only. From pass 2 on it rips up routed
+# nets in the violations' regions: on the tile with M5 straps every 2.7 um pass 2 stopped it with
+# DRT-1231 (a flop's scan enable pin without an access point in this session). The tile's patch
+# routes clean in passes 0 and 1, so the tile ends after pass 1. At the top two M2 shorts between patch nets and routed streamer nets at abutting
 # cells' pins came back after pass 1 on every route, with the routed nets routed again too, so
 # the top runs further passes, which may also move wires of nets that the patch did not name
 # (counted by sign-off's nets_rerouted; the clock tree's cells, places and sinks stay).
@@ -183,7 +182,7 @@ for {set route 1} {1} {incr route} {
     if {$mine} {
       incr own
       utl::warn FLW 963 "ECO: route $route, violation on the patch: $line"
-      # The router keeps a routed net in its passes 0 and 1, so a short or a spacing violation
+      # The router keeps most routed nets in its passes 0 and 1, so a short or a spacing violation
       # between a patch net and a routed one comes back the same when the patch net alone is
       # routed again. The other signal net goes back with it; rails and clock nets never do.
       foreach source [regexp -all -inline {\S+} $sources] {

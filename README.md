@@ -11,41 +11,45 @@ in two rows above a south strip that holds the top's own logic and four SRAMs.
 
 ![The routed tile of release 1.1 (run p7), M2 to M6, with the cells of each of its eight points in their own colour](runs/cse_tile_route.png)
 
-**Status: release 1.1 is the signed-off release. Release 1.2 is not
-released.** Release 1.2 adds spare cells to both levels (24 groups in the
-tile, 20 in the strip) and a scripted metal-only ECO round, rehearsed on a
-change of function that is not part of the product (`eco/rehearsal/`). Its
-first `make release`, at 560cb31 (`runs/24-release-1.2-attempt.rst`), failed
-two sign-off checks: the tile's VDD drop (0.528% against 0.5%) and the top's
-clock slew at TT (two pins at 125 ps against 60 ps, on a leaf that the spare
-flops of three groups stretched across the strip). Every own check passed in
-that run, spare cells included. Denser M5 straps bring the tile's drop to
-0.328%, and the working build's tile now gives SIGNOFF PASS (28 checks,
-`runs/25-spare-flop-clock.rst`). The strip's spare flops now join the
-register tree after it is built; at the tree stage the widest leaf is 73 um
-(was 166 um) and the worst clock pin slew of the estimate is 57.8 ps at SS,
-but the routed top with this change has not been built or signed off. The rehearsal has run on both levels of the working build, where
-sign-off's `frozen` and `equiv` checks pass at both levels
-(`runs/23-spares-eco-round.rst`), but it is not signed off.
+**Status: release 1.2 is the signed-off release.** One `make release` of
+commit f20634a from a fresh clone (tile p11, top r8,
+`runs/26-release-1.2.rst`) gives SIGNOFF PASS at both levels in the record
+runs (tile 27 checks, top 29 checks, DRC and LVS among them) and at the
+release bars, and every own check passes in the same run: flat timing across
+both levels, the accuracy of both levels' timing views against flat timing,
+the slew and capacitance margin, the neighbour routes, scan shift through all
+36 chains of the whole routed netlist, the four-state reset simulation,
+latency, Vt mix, floorplan, pin order and the spare cells, and each of their
+bad cases fails as it must. The release runs (sign-off at the release bars)
+pass as well, the tile with 28 checks and the top with 30. `signoff/pending`
+holds the open rehearsal item below.
 
-Release 1.1 (commit 9ab1290, tile p7, top r5, `runs/20-release-1.1.rst`)
-gives SIGNOFF PASS at both levels in the record runs (tile 27 checks, top 29
-checks, DRC and LVS among them) and in the release runs (tile 28 checks, top
-30 checks). Every own check passed in the same run: flat timing across both
-levels, the accuracy of both levels' timing views against flat timing, the
-slew and capacitance margin, the neighbour routes, scan shift through all 36
-chains of the whole routed netlist, the four-state reset simulation,
-latency, Vt mix, floorplan and pin order, and each of their bad cases fails
-as it must. `signoff/pending` holds no row. ASAP7 has no LVS deck, so
-sign-off's LVS traces the metal to the cells' pins without extracting
-devices, and its DRC deck runs on a drawn sample of windows (226 of 1,128 at
-the top, 36 of 88 in the tile). `runs/README.rst` lists every run.
+Release 1.2 adds spare cells to both levels (24 groups in the tile, 20 in the
+strip) and a scripted metal-only ECO round (`flow/eco/`). The round was
+rehearsed on the release's databases with a change of function that is not
+part of the product (`eco/rehearsal/`, built by `make rehearsal` at 77e382b).
+The rehearsal is not a release of that function. The
+patched tile gives SIGNOFF PASS (28 checks, `frozen` and `equiv` among them,
+0 cells added, moved or resized). The patched top passed `frozen`, `equiv`,
+the rehearsal's bench, coverage and mutants in its first sign-off but missed
+hold at FF by 4.7 ps on `m_axis_tready` into the toggle flop. The patch now takes that input behind the
+streamer's own hold buffer, and the round and sign-off with it are not yet
+recorded, so the top's rehearsal is not signed off.
+
+A first `make release` of 1.2 at f30f3da passed sign-off at both levels but
+failed the project's slew margin check on one routed scan data net (98.4% of
+its limit), which the top's ECO stage now sizes away. An earlier attempt at
+560cb31 (`runs/24-release-1.2-attempt.rst`) failed the tile's drop and the
+top's clock slew at TT. ASAP7 has no LVS deck, so sign-off's LVS traces the
+metal to the cells' pins without extracting devices, and its DRC deck runs on
+a drawn sample of windows (226 of 1,128 at the top, 36 of 88 in the tile).
+`runs/README.rst` lists every run.
 
 ## Releases
 
 | Release | Commit | Record | What changed |
 |---|---|---|---|
-| 1.2 | not released | `runs/24-release-1.2-attempt.rst` | spare cells in both levels, the metal-only ECO round and its rehearsal, the port reference at FF; the attempt at 560cb31 failed the tile's drop and the top's clock slew |
+| 1.2 | f20634a | `runs/26-release-1.2.rst` | spare cells in both levels, the tile's M5 straps every 2.7 um, spare flops on the built register tree, driver sizing for the slew margin in the top's ECO stage, the port reference at FF; the metal-only ECO round, rehearsed at 77e382b |
 | 1.1 | 9ab1290 | `runs/20-release-1.1.rst` | FF views carry the early delay arcs, scan data repeaters at the tiles, 30 ps input edge in the tile's view sessions, slew margin in repair and ECO; hand-off accuracy and slew margin judged; the cited measurements run inside `make release` |
 | 1.0 | 9c84a04 | `runs/15-release.rst` | first signed-off release |
 
@@ -54,17 +58,18 @@ Each release rebuilds from a fresh clone of its commit with `build/` empty
 GDS, runs sign-off on both levels with `--record` (which leaves
 `runs/signoff.csv` unchanged when the figures agree), the own checks, `make
 handoff` into `build/handoff`, the hand-off accuracy and the measurements,
-and sign-off at the release bars into `build/signoff_release`. Release 1.1
-took 2 h 7 min on a 15-core machine, and `build/signoff_times.txt` logs every
-part. A clone of 9c84a04 rebuilds 1.0 with that commit's own flow and
-`runs/signoff.csv`. A clone of 9ab1290 rebuilds 1.1 the same way. The
-commits after 9ab1290 change the flow (spare cells, the tile's M5 straps, the
-ECO round) and the testbench (`+cases`), so the head of `main` builds the
-1.2 design, not 1.1. `runs/signoff.csv` still holds 1.1's figures.
+and sign-off at the release bars into `build/signoff_release`. Release 1.2
+took 2 h 42 min on the 15-core machine, with the rehearsal running beside
+it, and `build/signoff_times.txt` logs every part. A clone of 9c84a04
+rebuilds 1.0 and a clone of 9ab1290 rebuilds 1.1, each with that commit's
+own flow and `runs/signoff.csv`. After `make release`, `make rehearsal` and
+`make rehearsal-signoff` build and sign off the rehearsal from the release's
+databases in the same clone. The commits after f20634a change only the ECO
+round, the top's patch and the documents, so the head of `main` builds the 1.2 design.
 
 ## Targets and measured results
 
-All figures come from the release run at 9ab1290 (`runs/20-release-1.1.rst`):
+All figures come from the release run at f20634a (`runs/26-release-1.2.rst`):
 sign-off's record runs (`runs/signoff.csv`), the own checks and the
 measurements of `make release`. Function figures come from sign-off's bench,
 goals, coverage and mutant checks of those runs.
@@ -72,26 +77,27 @@ goals, coverage and mutant checks of those runs.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 64 pair evaluations a cycle | 64.000, mixed sets of 38 to 1000 particles, no input stall | sign-off goals, `+test=workload` |
-| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +11.0 ps, top +15.2 ps by sign-off; flat across both levels +12.14 ps (ports), +19.12 ps inside tiles, +15.21 ps in the strip | p7, r5, `make flat-timing` |
-| Hold at FF, 10 ps uncertainty | met | tile +11.0 ps, top +8.1 ps by sign-off; +8.10 ps flat | p7, r5, `make flat-timing` |
-| Tile utilization | 58% | 57.7% placed, 61.4% routed | p7 |
-| Channels between tiles | at most 10 um | 9.94 um between columns, 9.99 um between rows | r5, `make neighbour-routes` |
-| Clock insertion | at most 595 ps from the block pin | 425.2 ps at SS to the latest SRAM clock pin, 399.4 ps to the latest flop | r5, `make flat-timing`, `make clock-arrival` |
-| Clock skew | 80 ps in a tile, 100 ps across the block | 26.3 ps in a tile at most; across the block 57.1 ps over the 29,565 flops, 82.9 ps with the SRAM clock pins, at SS | r5, `make flat-timing`, `make clock-arrival` |
-| Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p7, r5 |
-| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.48% on VDD and 0.46% on VSS, top 0.91% and 1.04%, fed at the bumps (the top's are estimates, as the SRAMs' power is only their Liberty's plus a set figure) | p7, r5 |
-| Slew and capacitance margin | every pin at most 90% of its slew limit at SS (288 ps), every net at most 90% of its capacitance limit | tile 248.0 ps (77.5%), top 260.4 ps (81.4%), no net at 75% of its capacitance limit; edges at the tiles' scan_in pins 9.1 to 18.4 ps, rst_n 13 to 17 ps, scan_en 9 to 12 ps | p7, r5, `make slew-margin`, `make handoff-accuracy`, `make model-accuracy` |
-| Vt mix | SLVT at most 25% of cells | tile 0.3%, top 15.3%, routed | p7, r5, `make vt-mix-*` |
+| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +6.3 ps, top +6.4 ps by sign-off; flat across both levels +28.47 ps (ports), +19.43 ps inside tiles, +6.40 ps in the strip | p11, r8, `make flat-timing` |
+| Hold at FF, 10 ps uncertainty | met | tile +10.4 ps, top +5.8 ps by sign-off; +5.81 ps flat | p11, r8, `make flat-timing` |
+| Tile utilization | 58% | 58.5% placed with the spares, 57.7% without, 62.2% routed | p11, `make floorplan-tile` |
+| Channels between tiles | at most 10 um | 9.94 um between columns, 9.99 um between rows | r8, `make floorplan-top` |
+| Clock insertion | at most 595 ps from the block pin | 441.8 ps at SS to the latest SRAM clock pin, 415.6 ps to the latest flop | r8, `make flat-timing`, `make clock-arrival` |
+| Clock skew | 80 ps in a tile, 100 ps across the block | 24.5 ps in a tile; across the block 69.9 ps over the 29,989 flops, 96.1 ps with the SRAM clock pins, at SS | r8, `make flat-timing`, `make clock-arrival` |
+| Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p11, r8 |
+| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.33%, top 1.32% on the worse rail, fed at the bumps (the top's is an estimate, as the SRAMs' power is only their Liberty's plus a set figure) | p11, r8 |
+| Slew and capacitance margin | every pin at most 90% of its slew limit at SS (288 ps), every net at most 90% of its capacitance limit | tile no pin at 75%, top 276.21 ps (86.3%) at `scan_in_18_pin/A`, no net at 75% of its capacitance limit | p11, r8, `make slew-margin` |
+| Vt mix | SLVT at most 25% of cells | tile 0.5%, top 15.0%, routed | p11, r8, `make vt-mix-*` |
 | Latency | at most 11 cycles from SRAM read to the last tile | 7 cycles, both rows | `make latency` |
-| Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.72 um against 14.99 um, no top-level cell | r5, `make neighbour-routes` |
-| Tile model accuracy | within 20 ps of flat timing on every neighbour path | +3.83 to -12.96 ps at SS setup, -1.06 to -4.52 ps at FF hold, over 699 paths in both modes | r5, `make model-accuracy` |
-| Hand-off view accuracy | view less flat slack at most +15 ps at SS setup, +5 ps at FF hold, -20 ps anywhere | block +5.64 to -9.91 ps at SS, +0.99 to -3.06 ps at FF over 208 ports; tile as the line above; both modes | r5, `make handoff-accuracy` |
-| Scan | full scan, four chains a tile and four in the strip | 36 chains, 29,565 flops (tile chains 832, strip 735 to 736), shifted at 5 ns on the whole routed netlist | p7, r5, `make scan-shift-*` |
-| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 36,986 placed, 33,190 without buffers and ties (sign-off's ceiling 78,000, 52,000 planned); top 27,153 placed, 18,681 without buffers and ties (ceiling 42,000, 28,000 planned) | p7, r5, sign-off size |
+| Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.912 um against 14.99 um, no top-level cell | r8, `make neighbour-routes` |
+| Tile model accuracy | within 20 ps of flat timing on every neighbour path | +4.83 to -13.12 ps at SS setup, -0.99 to -4.68 ps at FF hold, over 699 paths in both modes | r8, `make model-accuracy` |
+| Hand-off view accuracy | view less flat slack at most +15 ps at SS setup, +5 ps at FF hold, -20 ps anywhere | block +5.82 to -10.15 ps at SS, +1.00 to -3.22 ps at FF over 208 ports; tile as the line above; both modes | r8, `make handoff-accuracy` |
+| Scan | full scan, four chains a tile and four in the strip | 36 chains, 29,989 flops (tile chains 844, strip 745 to 746), shifted at 5 ns on the whole routed netlist | p11, r8, `make scan-shift-*` |
+| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 37,556 placed, 33,190 without buffers and ties (sign-off's ceiling 78,000, 52,000 planned); top 27,794 placed, 18,681 without buffers and ties (ceiling 42,000, 28,000 planned) | p11, r8, sign-off size |
 | Outline | tile 8,384 um2, top 106,534 um2 | 8,383.7 and 106,533.4 um2 | sign-off goals |
 | Coverage | 90% of lines and branches | top 99.7% / 99.6%, tile 100% / 100% | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20 (1 set aside and 4 proved equivalent by sign-off), tile 100% | sign-off mutants |
-| Spare cells (1.2 attempt, not released) | the specification's plan: 24 groups in the tile, 20 in the strip, reach 15 um and 35 um | tile 24 groups, 504 cells, 59.14 um2, farthest logic cell 13.39 um; top 20 groups, 420 cells, 49.28 um2, farthest 30.26 um; tile utilization 58.5% with spares, 57.7% without | 560cb31, `make spare-cells`, `make floorplan-tile` |
+| Mutants | 26 of 30 and 14 of 20 | 100% of the mutants and of the control mutants at both levels | sign-off mutants |
+| Spare cells | the specification's plan: 24 groups in the tile, 20 in the strip, reach 15 um and 35 um | tile 24 groups, 504 cells, 59.14 um2, farthest logic cell 13.39 um; top 20 groups, 420 cells, 49.28 um2, farthest 30.47 um | p11, r8, `make spare-cells` |
+| Metal-only ECO round | frozen base layers, pins, pin order, outline and clock tree; equivalent to the resynthesised RTL | tile: SIGNOFF PASS, 0 cells added, moved or resized, 8 nets of the patch and 36 clock nets rerouted, round 13.8 min; top: frozen and equiv pass, hold at FF -4.7 ps in the first sign-off, not signed off | e1, e2, `make rehearsal-signoff` |
 
 `POINT_DEPTH` stays at 2 although the tile is larger than its cell estimate,
 because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.rst`).
@@ -103,13 +109,18 @@ because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.
   invisible at the top's ports. Sign-off 1.6d set it aside in 1.0 and proved
   it equivalent at the top in 1.1. The bench's own drain tile, checked every
   cycle against a model of the shift rule, kills it at tile level.
-- The block's flop skew at SS rose from 48.9 ps (1.0) to 57.1 ps (1.1).
-  `runs/22-trace-skew-setup.rst` traces it to the routed east leg of the
-  top's clock trunk, which lost 6.9 fF of coupling to the scan enable root
-  and became 10.8 ps faster, so the tiles of columns 2 and 3 get the clock
-  17 ps earlier. The clock balancing works on placement estimates and does
-  not see it. It is under the 100 ps limit. The reading was not repeated on
-  a 1.2 build.
+- The block's flop skew at SS is 69.9 ps in 1.2 (1.0 48.9 ps, 1.1
+  57.1 ps), and 96.1 ps with the SRAM clock pins, 3.9 ps under the limit.
+  `runs/26-release-1.2.rst` traces the late end to one register tree leaf
+  (`clkbuf_leaf_86_trunk_registers_clk`), placed 65 um from its parent since
+  the tree is built without the spare flops. The 1.0 to 1.1 move came from
+  the trunk's east leg (`runs/22-trace-skew-setup.rst`). The clock balancing
+  works on placement estimates and sees neither.
+- The top's clock slew at TT is 55.4 ps of sign-off's 60 ps, on the strip's
+  register tree, and the spare flops' leaves are among the latest: the
+  spare flop of the top's rehearsal gets its clock 63 ps after the port
+  reference at FF, which is why its `m_axis_tready` path needed the
+  streamer's own hold buffer.
 - The tile's view sessions take one late input edge for every input (30 ps,
   70 ps at `ft_bcast_south`). The strip's paths into the lower row head's
   `bcast_south` see 41 to 64 ps, so their view stays up to +2.68 ps
@@ -135,16 +146,19 @@ because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.
   pass over the 13 nets that it changed, of 29,682. Each pass visits the whole
   die, about 7 minutes at the top. The number of other nets that its later
   passes moved was not measured.
-- In a fresh session the detailed router reads 108 M1 and M2 spacing
-  violations between clock nets and the rails at the tile's 16 clock gates of
-  the unchanged routed tile (and 7 such at the top), which the flow's own
+- In a fresh session the detailed router reads about a hundred M1 and M2
+  spacing violations between clock nets and the rails at the tile's 16 clock
+  gates of the unchanged routed tile (96 on 1.2's tile), which the flow's own
   route did not report. Sign-off's DRC (36 of the tile's 88 windows) and
-  routing check pass. Whether they are real errors is not settled. The
-  metal-only round leaves them alone by ending the router after pass 1.
-- The tile's worst setup path at SS is `rst_n` into a clock gate's enable
-  (1.1: +11.0 ps). `runs/22-trace-skew-setup.rst` traces the 4.6 ps loss from
-  1.0 to the reset leaf `reset_tree_0_0`, which repair swapped to SLVT in 1.0
-  and left LVT in 1.1 (16.6 ps).
+  routing check pass. Whether they are real errors is not settled. The tile's
+  metal-only round ends the router after pass 1, and even so its passes move
+  the wires of those 36 clock nets (sign-off's `nets_rerouted` of the
+  rehearsal, beside the 8 nets of the patch); their cells, places and sinks
+  stay, and sign-off's timing of the patched tile passes.
+- The tile's worst setup path at SS is `rst_n` into a clock gate's enable:
+  +6.3 ps in 1.2 through a NAND2x1 with six loads behind the reset leaf
+  `reset_tree_0_1`, +11.0 ps in 1.1 behind the LVT leaf `reset_tree_0_0`
+  (`runs/22-trace-skew-setup.rst`, `runs/26-release-1.2.rst`).
 - The spare flops stay free of `dont_touch`, since hold repair must buffer
   the scan path into them. `make spare-cells` checks that no spare flop was
   resized or swapped.
