@@ -384,7 +384,8 @@ change. Release 1.1 carries them.
        A patch into a spare flop has to take its inputs where the level's
        own registers take them.
      - sign-off slack of the rehearsal
-     - open: the round with the changed patch is not yet signed off
+     - passes: the rehearsal's sign-off of the top at 6bc1024, hold +5.83 ps
+       at FF (``runs/26-release-1.2.rst``)
    * - I10
      - Release 1.2's block skew is 96.1 ps with the SRAM clock pins (limit
        100) and 69.9 ps over the flops, against 82.9 and 57.1 ps in 1.1, with

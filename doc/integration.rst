@@ -776,15 +776,15 @@ off at both levels with ``[frozen]`` and ``equiv``:
    * - ``cse``
      - flop, NAND2, XNOR2, INV, NOR2 of group 09, XOR2 of group 07
      - 16, 13
-     - 24.9 min
-     - 0 cells added, moved or resized; the first sign-off missed hold at FF by 4.7 ps, the top is not signed off yet
+     - 21.1 min
+     - 0 cells added, moved or resized; 8 other nets rerouted, 4 of them register tree clock nets
 
 The round time runs from the copy of the start database to the final GDS,
 at 8 threads on a machine that was running a release beside it, so a quiet
 machine will take less. Most of it is the patch and the routing (694 s of
-825 s in the tile, 1,262 s of 1,494 s at the top), and the rest is the
+825 s in the tile, 1,033 s of 1,266 s at the top), and the rest is the
 flow's final stage. Sign-off of the patched tile took 20 minutes at 4 jobs,
-and of the patched top is not recorded yet.
+and of the patched top 25 minutes at 8 jobs.
 
 Hand-off files
 ==============

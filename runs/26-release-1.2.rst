@@ -23,9 +23,11 @@ the spare cells of both levels, the tile's M5 straps every 2.7 um
 tree, and the ECO stage's driver sizing. The record runs rewrote
 ``runs/signoff.csv``, which is committed with this record.
 
-The rehearsal of the metal-only round was built by ``make rehearsal`` from
-r8's and p11's databases in a clone of the later commit that carries the
-round's last fixes (below). It is a rehearsal, not a release of its function.
+The rehearsal of the metal-only round was built from p11's and r8's
+databases in a clone of the later commits that carry the round's last fixes
+(the tile at 77e382b, the top at 6bc1024, below), and both levels give
+SIGNOFF PASS with ``frozen`` and ``equiv``. It is a rehearsal, not a release
+of its function.
 
 Wall times of f20634a
 ---------------------
@@ -276,7 +278,11 @@ The rehearsal
 
 ``make rehearsal`` ran in a clone of 77e382b whose ``build/cse_tile`` and
 ``build/cse`` were links to the release's, so both rounds started from p11's
-and r8's ``6_final.odb``. The patches name only nets of those databases
+and r8's ``6_final.odb``. The top's last round and its sign-off ran at
+6bc1024 (``make rehearsal-top-round``, ``rehearsal-top-views`` and
+``rehearsal-signoff-top`` with ``--record``), whose only change is the top's
+patch. Both sign-offs ran with ``--record`` and added their rows to
+``runs/signoff.csv``. The patches name only nets of those databases
 (``eco/rehearsal/cse_tile.patch``, ``eco/rehearsal/cse.patch``), and we
 checked every name in them on the release databases before the rounds.
 
@@ -300,7 +306,7 @@ checked every name in them on the release databases before the rounds.
      - 16
      - 13
      - 0 to 3, one route, no violation left
-     - 1,494 s (1,262 s patch and routing)
+     - 1,266 s (1,033 s patch and routing), the last of three rounds
 
 Both rounds ran at 8 threads beside the release's own runs, so the times are
 upper bounds.
@@ -346,12 +352,33 @@ Top (e2), three routes of the round and two sign-offs on the release:
    The patch had taken ``m_axis_tready`` before the hold buffer that the
    streamer's own paths got (``hold9008``). The patch at 6bc1024 takes it
    behind that buffer (``u_streamer/net9003``).
-#. The round and sign-off with the patch of 6bc1024 are not recorded here.
+#. With the patch of 6bc1024 the round (1,266 s, 1,033 s of it patch and
+   routing) ended after pass 3 with no violation, and
+   ``signoff/cse_rehearsal.toml`` gives SIGNOFF PASS with 30 checks, in
+   1,514 s at 8 jobs:
+
+   .. code-block:: text
+
+      PASS  frozen       5 of 5 items passed, 88 s
+      PASS  equiv        6 of 6 items passed, 106 s
+      PASS  slack        36 of 36 items passed, 55 s
+      PASS  levels       1 of 1 items passed, 0 s
+      SIGNOFF PASS cse_rehearsal: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   ``frozen`` reads 0 cells added, removed, resized or moved and
+   ``nets_rerouted`` 21: the 13 nets that the round routed, and 8 others that
+   the router's passes 2 and 3 moved (``clknet_0_trunk_registers_clk``,
+   ``clknet_1_0_1_trunk_registers_clk``, ``clknet_leaf_5_trunk_registers_clk``,
+   ``trunk_registers_clk``, ``multiply_scale[10]``, ``net7873``,
+   ``u_config/_0198_`` and ``u_streamer/_0652_``). Setup is +6.32 ps at SS
+   (release +6.40 ps) and hold +5.83 ps at FF (release +5.81 ps).
 
 What was not run or stays open
 ------------------------------
 
-* The top's rehearsal: not signed off. Its first sign-off on r8 failed hold at FF by 4.7 ps, and the round with the changed patch is not recorded.
+* The top's rehearsal round changes wires of 8 nets that its patch does not
+  name, 4 of them clock nets of the strip's register tree, since the top's
+  router runs to pass 6. Sign-off's timing of the patched top passes.
 * ``frozen``'s ``nets_rerouted`` of the tile's rehearsal counts 36 clock
   nets beyond the patch's 8. The round cannot keep the router off them while
   it reads spacing violations on them that the flow's own route did not

@@ -380,10 +380,10 @@ Area is the placed instance area with taps, as the flow reports it.
      - ``26-release-1.2.rst``
    * - e2
      - cse
-     - rehearsal round on r8 (6 spares, 13 nets); GDS, sign-off of the rehearsal: frozen and equiv pass, slack fails (hold at FF -4.7 ps into the toggle flop)
-     - not read
+     - rehearsal round on r8 at 6bc1024 (6 spares, 13 nets); GDS, sign-off of the rehearsal with frozen and equiv (PASS); the first patch at 77e382b failed hold at FF by 4.7 ps
+     - +6.3
      - 0
-     - -4.7
+     - +5.8
      - 0
      - 0
      - 3,437

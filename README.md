@@ -22,7 +22,7 @@ the slew and capacitance margin, the neighbour routes, scan shift through all
 latency, Vt mix, floorplan, pin order and the spare cells, and each of their
 bad cases fails as it must. The release runs (sign-off at the release bars)
 pass as well, the tile with 28 checks and the top with 30. `signoff/pending`
-holds the open rehearsal item below.
+holds no row.
 
 Release 1.2 adds spare cells to both levels (24 groups in the tile, 20 in the
 strip) and a scripted metal-only ECO round (`flow/eco/`). The round was
@@ -32,9 +32,10 @@ The rehearsal is not a release of that function. The
 patched tile gives SIGNOFF PASS (28 checks, `frozen` and `equiv` among them,
 0 cells added, moved or resized). The patched top passed `frozen`, `equiv`,
 the rehearsal's bench, coverage and mutants in its first sign-off but missed
-hold at FF by 4.7 ps on `m_axis_tready` into the toggle flop. The patch now takes that input behind the
-streamer's own hold buffer, and the round and sign-off with it are not yet
-recorded, so the top's rehearsal is not signed off.
+hold at FF by 4.7 ps on `m_axis_tready` into the toggle flop. With the patch
+taking that input behind the streamer's own hold buffer (6bc1024), the
+patched top gives SIGNOFF PASS (30 checks, `frozen`, `equiv` and `levels` on
+the patched tile among them, 0 cells added, moved or resized).
 
 A first `make release` of 1.2 at f30f3da passed sign-off at both levels but
 failed the project's slew margin check on one routed scan data net (98.4% of
@@ -97,7 +98,7 @@ goals, coverage and mutant checks of those runs.
 | Coverage | 90% of lines and branches | top 99.7% / 99.6%, tile 100% / 100% | sign-off coverage |
 | Mutants | 26 of 30 and 14 of 20 | 100% of the mutants and of the control mutants at both levels | sign-off mutants |
 | Spare cells | the specification's plan: 24 groups in the tile, 20 in the strip, reach 15 um and 35 um | tile 24 groups, 504 cells, 59.14 um2, farthest logic cell 13.39 um; top 20 groups, 420 cells, 49.28 um2, farthest 30.47 um | p11, r8, `make spare-cells` |
-| Metal-only ECO round | frozen base layers, pins, pin order, outline and clock tree; equivalent to the resynthesised RTL | tile: SIGNOFF PASS, 0 cells added, moved or resized, 8 nets of the patch and 36 clock nets rerouted, round 13.8 min; top: frozen and equiv pass, hold at FF -4.7 ps in the first sign-off, not signed off | e1, e2, `make rehearsal-signoff` |
+| Metal-only ECO round | frozen base layers, pins, pin order, outline and clock tree; equivalent to the resynthesised RTL | SIGNOFF PASS at both levels, 0 cells added, moved or resized; tile 8 nets of the patch and 36 clock nets rerouted, round 13.8 min; top 13 nets of the patch and 8 others rerouted, round 21.1 min | e1, e2 (6bc1024), `make rehearsal-signoff` |
 
 `POINT_DEPTH` stays at 2 although the tile is larger than its cell estimate,
 because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.rst`).
