@@ -9,7 +9,10 @@ BUILD := build
 $(BUILD):
 	mkdir -p $(BUILD)
 
-include $(sort $(wildcard mk/*.mk))
+# The metal-only ECO rehearsal of release 1.2 (mk/eco.mk, mk/rehearsal.mk and eco/rehearsal/) was
+# built on that release's databases and runs at commit 5543625. This build leaves it out.
+REHEARSAL_MAKEFILES := mk/eco.mk mk/rehearsal.mk
+include $(sort $(filter-out $(REHEARSAL_MAKEFILES),$(wildcard mk/*.mk)))
 
 .PHONY: help table cases lint
 

@@ -111,8 +111,8 @@ set_input_delay {*}$reference -max 100 [get_ports {tile_id[*]}]
 set_input_delay {*}$reference -min 0 [get_ports {tile_id[*]}]
 
 # Scan enable
-# It comes from a strip register over a long top-level route. The top keeps its own skew on it
-# covered, hence the zero minimum.
+# It comes straight from the block's scan_en pin, through the top's port buffer and buffer tree,
+# and over a long top-level route. The top times that route itself, hence the zero minimum.
 set_input_delay {*}$reference -max 400 [get_ports scan_en]
 set_input_delay {*}$reference -min 0 [get_ports scan_en]
 

@@ -1,4 +1,5 @@
 # Metal-only ECO rounds: the rehearsal change on both levels
+# Runs at commit 5543625 on release 1.2's databases. The Makefile no longer includes this file.
 # Each level starts from its signed-off routed database in build/ and works in a build folder of
 # its own, so the released databases are only read.
 

@@ -1,4 +1,5 @@
 # Function of the metal-only rehearsal change
+# Runs at commit 5543625 against release 1.2's RTL. The Makefile no longer includes this file.
 
 REHEARSAL_RTL_FILES := cse_tile.sv cse_streamer.sv
 REHEARSAL_RTL_DIR := eco/rehearsal/rtl

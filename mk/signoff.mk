@@ -30,8 +30,7 @@ FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
 CI_STEPS := tile-function top-function tile-flow tile-early top-early floorplan-tile floorplan-bad-case \
             reset-sim reset-sim-bad-case latency latency-bad-case scan-shift-tile vt-mix-tile vt-mix-bad-case \
             neighbour-routes-bad-case pin-order-bad-case power-corners-bad-case derate-views-bad-case slew-margin-bad-case \
-            spare-cells-bad-case rehearsal-patch-check rehearsal-designs-check rehearsal-cases-check rehearsal-bench \
-            rehearsal-function-bad-case rehearsal-signoff-configs-check
+            spare-cells-bad-case
 
 ci: | $(BUILD)
 	rm -rf $(CI_OUT)
@@ -102,9 +101,8 @@ ci-power-corners-bad-case:
 ci-derate-views-bad-case:
 	$(call ci_step,derate-views-bad-case,$(MAKE) --no-print-directory derate-views-bad-case)
 
-# Spare cells and the rehearsal change
-CI_ECO_STEPS := spare-cells-bad-case rehearsal-patch-check rehearsal-designs-check rehearsal-cases-check \
-                rehearsal-bench rehearsal-function-bad-case rehearsal-signoff-configs-check
+# Spare cells
+CI_ECO_STEPS := spare-cells-bad-case
 $(addprefix ci-,$(CI_ECO_STEPS)): ci-%:
 	$(call ci_step,$*,$(MAKE) --no-print-directory $*)
 

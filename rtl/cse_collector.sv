@@ -23,7 +23,7 @@ module cse_collector
 );
 
   localparam int LAST_SLOT_BASE = (SLOTS_PER_BANK - 1) * WORDS_PER_SET;
-  localparam int WORD_BITS = (WORDS_PER_SET > 8) ? 4 : ((WORDS_PER_SET > 4) ? 3 : 2);
+  localparam int WORD_BITS = $clog2(WORDS_PER_SET);
 
   // Drain capture
   logic        capture_valid;

@@ -42,6 +42,7 @@ module cse_replay
 
   localparam int RESULT_SLOTS = 2 * SLOTS_PER_BANK;
   localparam int SLOT_BITS = $clog2(RESULT_SLOTS + 1);
+  localparam int SPACING_BITS = $clog2(FLAG_SPACING + 1);
 
   // A word popped from the input queue is written FEEDER_DEPTH cycles later, so the last read of
   // its bank must be sent within READ_WINDOW cycles of the pop.
@@ -89,7 +90,7 @@ module cse_replay
   logic                    pass_changes;
   logic                    configured;
   logic                    next_bank;
-  logic [5:0]              since_flag;
+  logic [SPACING_BITS-1:0] since_flag;
   logic [SLOT_BITS-1:0]    reserved;
   logic [15:0]             sent_scale;
   logic [15:0]             sent_cutoff_squared;
@@ -142,7 +143,7 @@ module cse_replay
     has_read = current_address != current_end;
     final_read = (current_address + 9'd1) == current_end;
     flagged = current_flag & (final_read | !has_read);
-    spacing_met = since_flag == 6'(FLAG_SPACING);
+    spacing_met = since_flag == SPACING_BITS'(FLAG_SPACING);
 
     advance = active & !needs_config & (!flagged | spacing_met);
     send_config = active & needs_config;
@@ -185,7 +186,7 @@ module cse_replay
     if (!rst_n) begin
       run <= 1'b0;
       next_bank <= 1'b0;
-      since_flag <= 6'(FLAG_SPACING);
+      since_flag <= SPACING_BITS'(FLAG_SPACING);
       reserved <= '0;
       sent_scale <= RESET_SCALE;
       sent_cutoff_squared <= RESET_CUTOFF_SQUARED;
@@ -197,9 +198,9 @@ module cse_replay
         next_bank <= !next_bank;
       end
       if (send_last) begin
-        since_flag <= 6'd1;
+        since_flag <= SPACING_BITS'(1);
       end else if (!spacing_met) begin
-        since_flag <= since_flag + 6'd1;
+        since_flag <= since_flag + SPACING_BITS'(1);
       end
       reserved <= reserved + (admit ? SLOT_BITS'(record_flags[next_bank]) : '0) - SLOT_BITS'(slot_release);
       if (send_config) begin
@@ -241,7 +242,7 @@ module cse_replay
     items_left = (address != pass_end) ? pass_end - address : 9'd1;
     finishing = (segment == record_last[pass_bank])
               & ((items_left + 9'(pass_changes & !configured)) <= 9'(READ_WINDOW))
-              & (!pass_flag | (since_flag >= 6'(FLAG_SPACING - READ_WINDOW + 1)));
+              & (!pass_flag | (since_flag >= SPACING_BITS'(FLAG_SPACING - READ_WINDOW + 1)));
     may_end = !run | ((record_count[pass_bank] - address) <= 9'(READ_WINDOW));
     for (int bank = 0; bank < 2; bank++) begin
       bank_writable[bank] = !bank_closed[bank] & (!bank_replay[bank] | finishing);

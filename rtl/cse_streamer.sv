@@ -26,15 +26,18 @@ module cse_streamer
 );
 
   localparam int LAST_SLOT_BASE = (SLOTS_PER_BANK - 1) * WORDS_PER_SET;
-  localparam int WORD_BITS = (WORDS_PER_SET > 8) ? 4 : ((WORDS_PER_SET > 4) ? 3 : 2);
+  localparam int WORD_BITS = $clog2(WORDS_PER_SET);
+
+  // Every slot of both banks can hold a complete set
+  localparam int COMPLETE_BITS = $clog2(2 * SLOTS_PER_BANK + 1);
 
   // Read position
-  logic [4:0]           complete_sets;
-  logic                 read_bank;
-  logic [5:0]           read_slot_base;
-  logic [WORD_BITS-1:0] read_word;
-  logic                 last_word;
-  logic                 read_last;
+  logic [COMPLETE_BITS-1:0] complete_sets;
+  logic                     read_bank;
+  logic [5:0]               read_slot_base;
+  logic [WORD_BITS-1:0]     read_word;
+  logic                     last_word;
+  logic                     read_last;
 
   // Words held
   logic [1:0]   data_read;
@@ -69,7 +72,7 @@ module cse_streamer
     last_word = read_word == WORD_BITS'(WORDS_PER_SET - 1);
 
     // The collector's write wins the bank, so the read waits a cycle
-    read_now = (complete_sets != 5'd0)
+    read_now = (complete_sets != '0)
              & (words_held < 3'd2 + 3'(word_leaving))
              & !(write_request & (write_request_bank == read_bank));
 
@@ -81,13 +84,13 @@ module cse_streamer
   // Read requests
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      complete_sets <= 5'd0;
+      complete_sets <= '0;
       read_bank <= 1'b0;
       read_slot_base <= 6'd0;
       read_word <= '0;
       read_enable <= 2'b00;
     end else begin
-      complete_sets <= complete_sets + 5'(set_complete) - 5'(read_now & last_word);
+      complete_sets <= complete_sets + COMPLETE_BITS'(set_complete) - COMPLETE_BITS'(read_now & last_word);
       if (read_now) begin
         if (last_word) begin
           read_word <= '0;
