@@ -112,8 +112,8 @@ Clock
 
 ``clk`` is the only clock. It enters at x = 245.088 um on the south edge, and
 the top's tree runs as a trunk along the strip with a branch up each outer
-vertical channel to the tiles' own trees. ``clk`` must run while ``rst_n`` is
-low.
+vertical channel to the tiles' own trees. When ``clk`` must run and when it
+may stop is given in ``doc/interface.rst`` (Reset at the ports).
 
 .. list-table:: Clock arrival from the ``clk`` pin (ps)
    :header-rows: 1

@@ -269,9 +269,11 @@ evaluations a cycle, 64 at D = 2. A pass over N particles holds the broadcast
 for N cycles, plus the fill of the pipeline given in ``doc/specification.rst``
 (Pipeline and latency). With ``m_axis_tready`` high, the input takes one word
 a cycle without a stall as long as every set has at least ``FLAG_SPACING``
-in-reach particles, whatever the mix of set sizes. Shorter sets stall the
-input while the engine spaces their end-of-set flags. The specification (Flow
-control) gives the rule and an example.
+in-reach particles, whatever the mix of set sizes. After ``m_axis_tready``
+has been low, the input can stall until the backlog in the particle banks has
+been replayed. Shorter sets stall the input while the engine spaces their
+end-of-set flags. The specification (Flow control) gives the rule and an
+example.
 
 The bench measures the figure at the ports, in the run ``+test=workload``. It
 offers a word every cycle and holds ``m_axis_tready`` high. The window runs
@@ -287,8 +289,8 @@ the last is accepted, both included.
    C   cycles in the window that accepted a configuration word
 
 The bench prints ``FIGURE pairs_per_cycle <value>``, and the goal is at least
-64. The figure is exactly 64 when the engine never stalls the input, and every
-stall cycle lowers it.
+64. The figure is exactly 8 x 4D (64 at D = 2) when the engine never stalls the
+input, and every stall cycle lowers it.
 
 Reset at the ports
 ==================
@@ -297,6 +299,8 @@ The reset timing is in ``doc/specification.rst`` (Reset), with the edges e1 to
 e4 counted from the first edge that samples ``rst_n`` low and f1 to f4 from
 the first that samples it high. ``clk`` must run while ``rst_n`` is low, and
 ``rst_n`` must be low for at least two cycles to be sure of a clean sample.
+``clk`` may stop, high or low, for any time while ``rst_n`` is high, and the
+engine keeps its state and holds its outputs until it runs again.
 After power-up the outputs are unknown until the first reset.
 
 * ``s_axis_tready`` and ``m_axis_tvalid`` are low from e3, in every cycle in

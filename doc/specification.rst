@@ -505,6 +505,12 @@ finally to ``s_axis_tready``. The drain chain and the tile pipeline never
 stall. When the collector and the streamer want the same result bank in one
 cycle, the collector's write goes first and the streamer's read waits a cycle.
 
+While ``m_axis_tready`` is low long enough, the result slots fill, no pass is
+admitted, and both particle banks close full. Once it rises, the banks hold a
+backlog, and the broadcast can only replay it as fast as new words arrive. The
+input then waits from time to time for a bank to finish its pass, until the
+backlog has been replayed, even with sets that would never stall it otherwise.
+
 Floorplan
 =========
 
