@@ -35,7 +35,8 @@
       "+test=stalls +seed=1",
       "+test=reset_input",
       "+test=reset_drain",
-      "+test=random +seed=7"
+      "+test=random +seed=7",
+      "+test=held_ready"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,6 +15,9 @@ once, then placed eight times. ``cse`` is the top, which contains the eight tile
 instances and a south strip with the top's own logic and the four SRAMs. D is
 ``POINT_DEPTH`` in ``rtl/cse_pkg.sv`` (1 to 3, planned 2). Every figure below
 is given for D = 2 unless the formula is stated, so a block has 64 points.
+Only D = 2 is hardened. The bench also runs every case on copies of the RTL
+at D = 1 and D = 3, against cases that the model generates for that depth
+(``make depth-bench``).
 
 The organization follows three ideas from accelerator design. The grid points
 are output-stationary, so each accumulator stays in place while the particles
@@ -510,6 +513,12 @@ admitted, and both particle banks close full. Once it rises, the banks hold a
 backlog, and the broadcast can only replay it as fast as new words arrive. The
 input then waits from time to time for a bank to finish its pass, until the
 backlog has been replayed, even with sets that would never stall it otherwise.
+
+The bench case ``+test=held_ready`` holds ``m_axis_tready`` low from reset
+until a set of one to three particles has completed for every result slot,
+2 x ``SLOTS_PER_BANK`` sets in all (32 at D = 1), and then takes every beat.
+The streamer's count of complete sets must therefore reach
+2 x ``SLOTS_PER_BANK`` without wrapping.
 
 Floorplan
 =========

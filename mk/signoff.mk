@@ -30,7 +30,7 @@ FLOORPLAN_BAD_CASE := tests/cases/floorplan_bad
 CI_STEPS := tile-function top-function tile-flow tile-early top-early floorplan-tile floorplan-bad-case \
             reset-sim reset-sim-bad-case latency latency-bad-case scan-shift-tile vt-mix-tile vt-mix-bad-case \
             neighbour-routes-bad-case pin-order-bad-case power-corners-bad-case derate-views-bad-case slew-margin-bad-case \
-            spare-cells-bad-case
+            spare-cells-bad-case depth-bench depth-bench-bad-case
 
 ci: | $(BUILD)
 	rm -rf $(CI_OUT)

@@ -19,6 +19,10 @@ module cse_tb;
   localparam int CHAIN_MIN_WORDS = 100;
   localparam int CHAIN_MIN_HOLDS = 8;
 
+  // Held ready: a flag spacing per set after the last word, one more and 100 cycles for fill and drain
+  localparam int HELD_SETS = 2 * SLOTS_PER_BANK;
+  localparam int HELD_CYCLES = (HELD_SETS + 1) * FLAG_SPACING + 100;
+
   // Case file entries
   localparam logic [3:0] KIND_WORD = 4'h0;
   localparam logic [3:0] KIND_RESET = 4'h1;
@@ -162,6 +166,8 @@ module cse_tb;
   int quiet_cycles;
   int progress_cycles;
   int beats_seen;
+  int last_word_cycle;
+  bit ready_held;
 
   // Throughput window
   int first_particle_cycle;
@@ -237,7 +243,10 @@ module cse_tb;
         $display("FIGURE pairs_per_cycle %0.3f", figure);
         $display("window %0d cycles, %0d surviving particles, %0d configuration words",
                  last_particle_cycle - first_particle_cycle + 1, survivors, configs_in_window);
-        if (figure < 64.0) report($sformatf("pairs_per_cycle %0.3f below 64", figure));
+
+        // One particle a cycle at every point, which is 64 pairs at D = 2
+        if (figure < real'(PAIRS_PER_PARTICLE))
+          report($sformatf("pairs_per_cycle %0.3f below %0d", figure, PAIRS_PER_PARTICLE));
       end
     end
     $display("%0d beats checked, %0d cycles", beats_seen, cycle);
@@ -306,6 +315,8 @@ module cse_tb;
     quiet_cycles = 0;
     progress_cycles = 0;
     beats_seen = 0;
+    last_word_cycle = 0;
+    ready_held = 1;
     first_particle_cycle = -1;
     last_particle_cycle = -1;
     survivors = 0;
@@ -365,6 +376,8 @@ module cse_tb;
       gap_percent = 15;
       long_gap_percent = 1;
       stall_mode = 3;
+    end else if (test_name == "held_ready") begin
+      stall_mode = 4;
     end else if (test_name != "config_order" && test_name != "settings" && test_name != "short_sets" &&
                  test_name != "set_sizes" && test_name != "formats" && test_name != "reset_input") begin
       report($sformatf("unknown test '%s'", test_name));
@@ -389,6 +402,9 @@ module cse_tb;
     if (kind_of(header) != KIND_HEADER || int'(header[47:16]) != end_index + 1 || int'(header[15:0]) != POINT_DEPTH)
       report($sformatf("expected file of '%s' missing, truncated or for another depth", test_name));
     segment_end = find_segment_end(1);
+    if (stall_mode == 4 && segment_end - 1 != HELD_SETS * BEATS_PER_SET)
+      report($sformatf("held_ready expects %0d beats, %0d sets of %0d, and its case has %0d",
+                       HELD_SETS * BEATS_PER_SET, HELD_SETS, BEATS_PER_SET, segment_end - 1));
     if (errors != 0) finish_run();
   end
 
@@ -439,6 +455,7 @@ module cse_tb;
         in_index = in_index + 1;
         offer_valid = 0;
         progress_cycles = 0;
+        last_word_cycle = cycle;
       end
 
       if (out_fire) begin
@@ -578,6 +595,15 @@ module cse_tb;
           if (random_below(100) < 2) stall_left = 50 + random_below(250);
           m_axis_tready <= random_below(100) >= 30;
         end
+      end
+      4: begin
+        if (ready_held && kind_of(stimulus[in_index]) == KIND_END && cycle - last_word_cycle >= HELD_CYCLES &&
+            m_axis_tvalid === 1'b1) begin
+          ready_held = 0;
+          $display("m_axis_tready raised in cycle %0d, %0d cycles after the last word", cycle,
+                   cycle - last_word_cycle);
+        end
+        m_axis_tready <= !ready_held;
       end
       default: m_axis_tready <= 1'b1;
     endcase

@@ -208,6 +208,8 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make flat-timing`, `make model-accuracy` | flat timing across both levels, and the tile view against it |
 | `make neighbour-routes`, `make pin-order-check` | tile-to-tile route lengths and channels, and the stream pin order |
 | `make cases` | regenerate the bench's stimulus and expected beats from the model |
+| `make depth-cases` | regenerate the cases of POINT_DEPTH 1 and 3 into `tests/cases/depth1/` and `tests/cases/depth3/` |
+| `make depth-bench`, `make depth-bench-bad-case` | every bench run on copies of the RTL at POINT_DEPTH 1 and 3, and its bad case, a streamer whose count of complete sets is narrowed to 5 bits, which must fail `+test=held_ready` at D = 1 |
 | `make reset-sim` | the four-state reset simulation in Icarus |
 | `make latency`, `make scan-shift-tile`, `make vt-mix-tile` | the project's own latency, scan shift and Vt checks (and `-top` variants) |
 | `make derate-views-bad-case` | the view generator's self-check on a view from another corner |
