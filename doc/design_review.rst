@@ -32,6 +32,10 @@ and ``runs/18-slew-margin.rst``), not from the review. Their fixes are in the
 views, the top's layout and the repair margins, and the architecture did not
 change. Release 1.1 carries them.
 
+Row J1 comes from a bench run on a copy of the RTL at D = 1
+(``runs/27-streamer-count.rst``), not from the review. Release 1.3 carries its
+fix.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 32 8 26 16 12
@@ -396,3 +400,15 @@ change. Release 1.1 carries them.
        tree, would address it.
      - ``make flat-timing``, ``make trace-skew-setup``
      - passes, with 3.9 ps of margin (``runs/26-release-1.2.rst``)
+   * - J1
+     - At D = 1 the two result banks hold 32 sets, and with ``m_axis_tready``
+       low the streamer's 5-bit count of complete sets wraps to 0 at the 32nd.
+       Beats 0 to 7 of set 0 leave, then the output stops for good.
+     - high
+     - The count is sized from the package for 2 x ``SLOTS_PER_BANK``
+       complete sets, and the other counters whose widths were chosen at
+       D = 2 are sized from the package too.
+     - ``+test=held_ready`` at D = 1, 2 and 3 (``make depth-bench``, sign-off
+       bench at D = 2), ``make depth-bench-bad-case``
+     - passes at D = 1, 2 and 3 on ae08c06, fails at D = 1 with the 5-bit
+       count
