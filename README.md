@@ -175,8 +175,9 @@ because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.
 
 ## RTL freeze
 
-The RTL is frozen at commit ca8af26, the last change to `rtl/`, and
-`doc/cse_pin_order.csv` gives the order and place of both streams' pins on
+The RTL was frozen at commit ca8af26. Its one change since is ae08c06, the
+streamer's count of complete sets sized for D = 1, with the same gates at
+D = 2 (`runs/27-streamer-count.rst`). `doc/cse_pin_order.csv` gives the order and place of both streams' pins on
 the south edge (written by `make pin-order`, checked against a layout by
 `make pin-order-check`). From here on CI also runs signoff's coverage check.
 An RTL change now needs a reason from a report, a review finding or a failing
@@ -216,9 +217,6 @@ read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make floorplan-tile`, `make floorplan-top` | the floorplan and scan check of a placed level |
 | `make lint` | Verilator lint of both levels |
 | `make spare-cells`, `make spare-images` | every spare cell of both routed levels against the specification's plan (mix, ties, clock, scan, reach), and pictures of the spare groups |
-| `make rehearsal` | the metal-only ECO round with the rehearsal change on both levels, from their routed databases into `build/rehearsal` (resynthesis, patch, incremental routing, final stage, views) |
-| `make rehearsal-signoff` | sign-off of the rehearsal on both levels (`signoff/cse_tile_rehearsal.toml`, `signoff/cse_rehearsal.toml`, written by `make rehearsal-signoff-configs`) |
-| `make rehearsal-bench` | both RTLs against both sets of cases: each passes its own and fails the other's |
 | `make trace-skew-setup` | the block's earliest and latest flops with their clock paths, and the tile's worst setup paths and reset tree, on any build |
 
 Build results go to `build/`, which may be a link to a cache folder. A stage
@@ -238,8 +236,8 @@ have no layout to measure the outline on.
 | `model/` | the bit-exact reference model and the exp(-r^2) table generator |
 | `tb/`, `tests/` | the top-level testbench and its generated cases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS settings and Tcl hooks of both levels, and the metal-only ECO round (`flow/eco/`) |
-| `eco/` | the rehearsal change: its RTL copies and patch against `rtl/`, the netlist cones, and each level's ECO patch |
+| `flow/` | ORFS settings and Tcl hooks of both levels, and the metal-only ECO round of release 1.2 (`flow/eco/`, run at 5543625, outside this build) |
+| `eco/` | the rehearsal change of release 1.2: its RTL copies and patch against 1.2's `rtl/`, the netlist cones, and each level's ECO patch (run at 5543625, outside this build) |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, integration notes |
