@@ -36,7 +36,8 @@
       "+test=reset_input",
       "+test=reset_drain",
       "+test=random +seed=7",
-      "+test=held_ready"
+      "+test=held_ready",
+      "+test=latency_worst"
     ]
   },
   "spec": "doc/specification.rst",

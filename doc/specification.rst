@@ -520,6 +520,36 @@ until a set of one to three particles has completed for every result slot,
 The streamer's count of complete sets must therefore reach
 2 x ``SLOTS_PER_BANK`` without wrapping.
 
+The bench also times every result set at the ports. A set's latency is the
+number of rising edges of ``clk`` from the edge that accepts the word closing
+the set (a particle with ``s_axis_tlast`` high, or a configuration word while
+the set is open) to the edge that takes its beat with ``m_axis_tlast`` high.
+Result sets leave in closing order, so the bench queues the accept cycles of
+the closing words and takes the oldest at each last beat. A reset empties the
+queue, because those sets are lost with the rest of the segment (Reset at the
+ports in the interface). A last beat with no closing word queued fails the
+run, and so does a count of closing words at the end that differs from the
+result sets taken or from the sets in the expected beats.
+
+The latency bound of Pipeline and latency holds only while ``m_axis_tready``
+has been high since reset, so the bench judges it only in the runs that hold
+``m_axis_tready`` high from reset to the end (``workload``, ``config_order``,
+``settings``, ``short_sets``, ``set_sizes``, ``formats``, ``reset_input`` and
+``latency_worst``). There a set above the bound fails the run. In ``stalls``,
+``reset_drain``, ``random`` and ``held_ready`` the figures are only printed.
+Every run prints one line, with segments and sets numbered as in the comments
+of the expected beats::
+
+   LATENCY max 685 cycles (segment 0 set 18), min 99 (segment 0 set 0), mean 386.2, bound 1372, 19 sets, 0 lost at reset, judged, 0 over
+
+The plusarg ``+latency_bound=N`` replaces the bound, for example to see the
+check fail. The case ``+test=latency_worst`` gives the longest latency that we
+have found with ``m_axis_tready`` high. One-particle sets put the replay
+behind the input on the flag spacing. Then one bank closes nearly full with
+the end of a long set and three one-particle sets, the next closes with four
+one-particle sets, and the input queue holds the closing words of two more
+sets, which wait for both passes.
+
 Floorplan
 =========
 

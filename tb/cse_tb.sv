@@ -23,6 +23,10 @@ module cse_tb;
   localparam int HELD_SETS = 2 * SLOTS_PER_BANK;
   localparam int HELD_CYCLES = (HELD_SETS + 1) * FLAG_SPACING + 100;
 
+  // Closing word to last beat, while m_axis_tready has been high since reset
+  localparam int LATENCY_BOUND = 3 * (PARTICLE_DEPTH + SEGMENTS_PER_BANK * (FLAG_SPACING + 1) + FEEDER_DEPTH + 2) +
+                                 32 * POINT_DEPTH + 48;
+
   // Case file entries
   localparam logic [3:0] KIND_WORD = 4'h0;
   localparam logic [3:0] KIND_RESET = 4'h1;
@@ -177,6 +181,25 @@ module cse_tb;
   int configs_in_window;
   real figure;
 
+  // Set latency
+  int latency_bound;
+  bit latency_judged;
+  bit set_open;
+  int close_cycles [$];
+  int segment_number;
+  int segment_closes;
+  int segment_results;
+  int sets_lost;
+  int latency_count;
+  longint latency_sum;
+  int latency_max;
+  int latency_max_segment;
+  int latency_max_set;
+  int latency_min;
+  int latency_min_segment;
+  int latency_min_set;
+  int latency_over;
+
   // Drain tile model and traffic
   logic [31:0] shadow_data [POINTS_PER_TILE];
   bit shadow_valid [POINTS_PER_TILE];
@@ -233,7 +256,45 @@ module cse_tb;
     return index;
   endfunction
 
+  function automatic int count_sets(input int start, input int stop);
+    int sets;
+    sets = 0;
+    for (int index = start; index < stop; index++)
+      if (kind_of(expected[index]) == KIND_WORD && expected[index][64]) sets = sets + 1;
+    return sets;
+  endfunction
+
+  // Last beat taken, matched to the oldest closing word still waiting
+  task automatic time_result_set(input int set_number);
+    int latency;
+    if (close_cycles.size() == 0) begin
+      report($sformatf("segment %0d set %0d ended with no closing word queued", segment_number, set_number));
+      return;
+    end
+    latency = cycle - close_cycles.pop_front();
+    segment_results = segment_results + 1;
+    latency_count = latency_count + 1;
+    latency_sum = latency_sum + longint'(latency);
+    if (latency > latency_max) begin
+      latency_max = latency;
+      latency_max_segment = segment_number;
+      latency_max_set = set_number;
+    end
+    if (latency_min < 0 || latency < latency_min) begin
+      latency_min = latency;
+      latency_min_segment = segment_number;
+      latency_min_set = set_number;
+    end
+    if (latency_judged && latency > latency_bound) begin
+      latency_over = latency_over + 1;
+      report($sformatf("latency %0d cycles of segment %0d set %0d above the bound of %0d",
+                       latency, segment_number, set_number, latency_bound));
+    end
+  endtask
+
   task automatic finish_run();
+    int expected_sets;
+    string verdict;
     if (measure) begin
       if (first_particle_cycle < 0 || last_particle_cycle - first_particle_cycle + 1 <= configs_in_window) begin
         report("no throughput window");
@@ -250,6 +311,22 @@ module cse_tb;
       end
     end
     $display("%0d beats checked, %0d cycles", beats_seen, cycle);
+
+    // Every closing word of the last segment has had its result set
+    expected_sets = count_sets(segment_start, segment_end);
+    if (segment_closes != expected_sets || segment_results != segment_closes || close_cycles.size() != 0)
+      report($sformatf("segment %0d: %0d closing words, %0d result sets taken, %0d expected, %0d unmatched",
+                       segment_number, segment_closes, segment_results, expected_sets, close_cycles.size()));
+
+    if (latency_judged && latency_count == 0) report("no result set to time");
+    verdict = $sformatf("bound %0d, %0d sets, %0d lost at reset, ", latency_bound, latency_count, sets_lost);
+    verdict = {verdict, latency_judged ? $sformatf("judged, %0d over", latency_over) : "not judged"};
+    if (latency_count == 0)
+      $display("LATENCY no result sets, %s", verdict);
+    else
+      $display("LATENCY max %0d cycles (segment %0d set %0d), min %0d (segment %0d set %0d), mean %0.1f, %s",
+               latency_max, latency_max_segment, latency_max_set, latency_min, latency_min_segment, latency_min_set,
+               real'(latency_sum) / real'(latency_count), verdict);
     $display("drain tile: %0d words passed, %0d long holds", chain_words, chain_holds);
     if (chain_words < CHAIN_MIN_WORDS || chain_holds < CHAIN_MIN_HOLDS)
       report($sformatf("drain tile saw %0d words and %0d long holds, fewer than %0d and %0d",
@@ -323,6 +400,21 @@ module cse_tb;
     configs_seen = 0;
     configs_in_window = 0;
     figure = 0.0;
+    set_open = 0;
+    close_cycles.delete();
+    segment_number = 0;
+    segment_closes = 0;
+    segment_results = 0;
+    sets_lost = 0;
+    latency_count = 0;
+    latency_sum = 0;
+    latency_max = -1;
+    latency_max_segment = 0;
+    latency_max_set = 0;
+    latency_min = -1;
+    latency_min_segment = 0;
+    latency_min_set = 0;
+    latency_over = 0;
     chain_east_data = '0;
     chain_east_valid = 1'b0;
     for (int index = 0; index < POINTS_PER_TILE; index++) begin
@@ -379,8 +471,16 @@ module cse_tb;
     end else if (test_name == "held_ready") begin
       stall_mode = 4;
     end else if (test_name != "config_order" && test_name != "settings" && test_name != "short_sets" &&
-                 test_name != "set_sizes" && test_name != "formats" && test_name != "reset_input") begin
+                 test_name != "set_sizes" && test_name != "formats" && test_name != "reset_input" &&
+                 test_name != "latency_worst") begin
       report($sformatf("unknown test '%s'", test_name));
+    end
+
+    // The latency bound is judged only where m_axis_tready stays high from reset to the end.
+    // +latency_bound=N replaces the bound, for example to see the check fail.
+    latency_judged = stall_mode == 0;
+    latency_bound = LATENCY_BOUND;
+    if ($value$plusargs("latency_bound=%d", latency_bound)) begin
     end
 
     for (int index = 0; index < ENTRY_DEPTH; index++) stimulus[index] = {KIND_END, 68'h0};
@@ -418,6 +518,7 @@ module cse_tb;
     bit in_reset;
     bit entering;
     bit can_offer;
+    int set_number;
     logic [71:0] entry;
 
     cycle = cycle + 1;
@@ -456,12 +557,20 @@ module cse_tb;
         offer_valid = 0;
         progress_cycles = 0;
         last_word_cycle = cycle;
+
+        // A particle with TLAST, or a configuration word while a set is open, closes the set
+        if (s_axis_tuser ? set_open : s_axis_tlast) begin
+          close_cycles.push_back(cycle);
+          segment_closes = segment_closes + 1;
+        end
+        set_open = !s_axis_tuser && !s_axis_tlast;
       end
 
       if (out_fire) begin
         progress_cycles = 0;
         drain_cycles = 0;
         beats_seen = beats_seen + 1;
+        set_number = (exp_index - segment_start) / BEATS_PER_SET;
         if (exp_index >= segment_end) begin
           report($sformatf("unexpected beat %016h last %0b after beat %0d of segment",
                            m_axis_tdata, m_axis_tlast, exp_index - segment_start));
@@ -474,6 +583,7 @@ module cse_tb;
                              m_axis_tdata, m_axis_tlast, entry[63:0], entry[64]));
           exp_index = exp_index + 1;
         end
+        if (m_axis_tlast === 1'b1) time_result_set(set_number);
       end
 
       // Output held while stalled
@@ -497,6 +607,18 @@ module cse_tb;
     // Reset asserted inside, so the tail is dropped and the first word after it is offered
     if (entering) begin
       if (started) begin
+        // Sets closed but not yet sent are lost with the rest of the segment, so their closing
+        // words are dropped rather than matched to beats after the reset.
+        if (segment_closes > count_sets(segment_start, segment_end))
+          report($sformatf("segment %0d: %0d closing words, more than the %0d sets expected",
+                           segment_number, segment_closes, count_sets(segment_start, segment_end)));
+        sets_lost = sets_lost + close_cycles.size();
+        close_cycles.delete();
+        segment_number = segment_number + 1;
+        segment_closes = 0;
+        segment_results = 0;
+        set_open = 0;
+
         if (kind_of(expected[segment_end]) != KIND_RESET) begin
           report("reset with no matching segment in the expected beats");
         end else begin

@@ -748,6 +748,26 @@ def held_ready(depth):
     return stream
 
 
+def latency_worst(depth):
+    stream = Stream("latency_worst", depth)
+    stream.set_origin(0x0800, 0x0800, 0x0800)
+
+    # One-particle sets put the replay behind the input on the flag spacing. One bank then closes
+    # nearly full with the end of the long set and three one-particle sets, and the next with four
+    # one-particle sets, while the input queue holds the closing words of two more. The long set's
+    # size sets this alignment, and it was found by simulation at each depth.
+    long_set = {1: 370, 2: 396, 3: 462}[depth]
+    sizes = [1] * 9 + [long_set] + [1] * 3
+    for number, count in enumerate(sizes):
+        stream.set_scale((0x1000, 0x0F00)[number % 2])
+        stream.set_of(count)
+
+    # No configuration words here, since each would take a place in the input queue
+    for _ in range(6):
+        stream.set_of(1)
+    return stream
+
+
 RUNS = {
     "workload": workload,
     "config_order": config_order,
@@ -760,11 +780,12 @@ RUNS = {
     "reset_drain": reset_drain,
     "random": random_mix,
     "held_ready": held_ready,
+    "latency_worst": latency_worst,
 }
 
 
-# The rehearsal was retired before this run was added, so its cases keep the runs of that time
-AFTER_REHEARSAL = {"held_ready"}
+# The rehearsal was retired before these runs were added, so its cases keep the runs of that time
+AFTER_REHEARSAL = {"held_ready", "latency_worst"}
 
 
 def generate(depth, rehearsal=False):
