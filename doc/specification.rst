@@ -419,6 +419,54 @@ cycles after it leaves the queue.
 The first particle of a pass reaches the last tile's accumulator in cycle 17
 (cycle 7 plus ten stages), which is the fill of a pass.
 
+Latency at the ports
+--------------------
+
+With ``m_axis_tready`` high since reset, the beat with ``m_axis_tlast`` of a
+set's result set is taken at most
+
+.. code-block:: text
+
+   L = 3 x (PARTICLE_DEPTH + SEGMENTS_PER_BANK x (FLAG_SPACING + 1) + FEEDER_DEPTH + 2) + 32D + 48
+
+cycles after the word that closes the set is accepted, which is 1,148 cycles
+at D = 1, 1,372 at D = 2 and 1,596 at D = 3. The cycles are counted as the
+bench counts them (Backpressure, below). The bound has three parts.
+
+A pass sends at most ``PARTICLE_DEPTH`` particles, and for each of its up to
+``SEGMENTS_PER_BANK`` segments at most one configuration word and one flag
+word alone. It pads at most ``FLAG_SPACING`` - 1 cycles ahead of each flag, so
+it takes at most ``PARTICLE_DEPTH`` + ``SEGMENTS_PER_BANK`` x (``FLAG_SPACING``
++ 1) cycles, 412 at D = 2. Between passes the replay can wait for a bank
+close, an admission and the feeder's pipeline, which we count as
+``FEEDER_DEPTH`` + 2 cycles.
+
+The set's flag leaves in the third pass at the latest, counting the pass that
+is running when the closing word is accepted. Ahead of the word there can be
+only that pass and one closed bank, and the word is written to the bank that
+the first of them frees. That bank can still close on a full table of set
+ends before the word reaches it, but then it holds only the few words that
+were ahead of the word in the input queue and the feeder, and the word rides
+in the pass after it. Those two short passes together take less time than one
+full pass at any depth from 1 to 3.
+
+The rest is a fixed path: the feeder, the bank close and read, the broadcast
+to the last tile's accumulator, the drain of 16D + 4 registers, the collector,
+the streamer and the 16D beats. A set offered to an idle engine takes 32D + 35
+cycles for all of it (67, 99 and 131 cycles in the bench at D = 1, 2 and 3),
+which the bound counts as 32D + 48.
+
+The result slots never hold a pass back while ``m_axis_tready`` is high. A
+set's slot is released about 32D + 25 cycles after its flag leaves the
+broadcast driver, and flags leave at least ``FLAG_SPACING`` = 16D + 6 cycles
+apart, so when a pass ends at most three sets still hold slots. With the four
+set ends of the next pass that is seven slots, and the banks have
+2 x ``SLOTS_PER_BANK`` (10 at D = 3). The streamer sends a set's 16D beats in
+less than one flag spacing, so it never falls behind either.
+
+The bound is not tight. The longest latency that the bench has found, in
+``+test=latency_worst``, is 685 cycles at D = 2 (399 at D = 1, 863 at D = 3).
+
 Flow control
 ============
 
