@@ -275,13 +275,6 @@ been replayed. Shorter sets stall the input while the engine spaces their
 end-of-set flags. The specification (Flow control) gives the rule and an
 example.
 
-With ``m_axis_tready`` high since reset, the last beat of a set's result set
-is taken at most 1,372 cycles after the word that closes the set is accepted
-(1,148 at D = 1 and 1,596 at D = 3). The specification (Pipeline and latency)
-derives the bound. A set offered to an idle engine takes 32D + 35 cycles (99
-at D = 2), and a set queued behind two full particle banks of short sets takes
-longer.
-
 The bench measures the figure at the ports, in the run ``+test=workload``. It
 offers a word every cycle and holds ``m_axis_tready`` high. The window runs
 from the cycle in which the first particle is accepted to the cycle in which
@@ -298,6 +291,14 @@ the last is accepted, both included.
 The bench prints ``FIGURE pairs_per_cycle <value>``, and the goal is at least
 64. The figure is exactly 8 x 4D (64 at D = 2) when the engine never stalls the
 input, and every stall cycle lowers it.
+
+With ``m_axis_tready`` high since reset, the last beat of a set's result set
+is taken at most 1,372 clock edges after the edge that accepts the word
+closing the set (1,148 at D = 1 and 1,596 at D = 3). That word is the
+particle with ``s_axis_tlast`` high, or a configuration word that arrives
+while the set is open. The specification (Pipeline and latency) derives the
+bound. A set offered to an idle engine takes 32D + 35 cycles (99 at D = 2),
+and a set queued behind two full particle banks of short sets takes longer.
 
 Reset at the ports
 ==================
