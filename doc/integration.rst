@@ -733,7 +733,11 @@ reads the level's signed-off ``6_final.odb``, applies the patch, destroys the
 wires of every net that the patch touched, routes them again by incremental
 global and detailed routing, and hands the result to the flow's own final
 stage, which extracts it and writes the GDS. The views are then written as
-for a release. The procedure for a real change is:
+for a release. The round's make targets (``mk/eco.mk`` and
+``mk/rehearsal.mk``) were written for the rehearsal on release 1.2 and run at
+commit 5543625. Later commits leave them out of the build, so a round on a
+later release starts from those two files with its own patch. The procedure
+for a real change is:
 
 #. Change the RTL and resynthesise it (``make rehearsal-tile-synth`` and
    ``make rehearsal-top-synth`` show how).

@@ -12,6 +12,19 @@ cse,setup_slack_ns,0.006402
 cse,synth_cells,20239
 cse,timed_endpoints,14950
 cse,wire_length_um,205294
+cse_rehearsal,bench_pairs_per_cycle,64
+cse_rehearsal,cell_area_um2,3437.45
+cse_rehearsal,core_area_um2,103562
+cse_rehearsal,die_area_um2,106533
+cse_rehearsal,excepted_endpoints,0
+cse_rehearsal,exceptions,2
+cse_rehearsal,hold_slack_ns,0.00583
+cse_rehearsal,period_ns,0.889
+cse_rehearsal,power_mw,184.343
+cse_rehearsal,setup_slack_ns,0.006322
+cse_rehearsal,synth_cells,20411
+cse_rehearsal,timed_endpoints,14952
+cse_rehearsal,wire_length_um,205442
 cse_tile,bench_pairs_per_cycle,64
 cse_tile,cell_area_um2,4935.07
 cse_tile,core_area_um2,7988.21
@@ -38,16 +51,3 @@ cse_tile_rehearsal,setup_slack_ns,0.006286
 cse_tile_rehearsal,synth_cells,35446
 cse_tile_rehearsal,timed_endpoints,13914
 cse_tile_rehearsal,wire_length_um,138426
-cse_rehearsal,bench_pairs_per_cycle,64
-cse_rehearsal,cell_area_um2,3437.45
-cse_rehearsal,core_area_um2,103562
-cse_rehearsal,die_area_um2,106533
-cse_rehearsal,excepted_endpoints,0
-cse_rehearsal,exceptions,2
-cse_rehearsal,hold_slack_ns,0.00583
-cse_rehearsal,period_ns,0.889
-cse_rehearsal,power_mw,184.343
-cse_rehearsal,setup_slack_ns,0.006322
-cse_rehearsal,synth_cells,20411
-cse_rehearsal,timed_endpoints,14952
-cse_rehearsal,wire_length_um,205442
