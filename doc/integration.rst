@@ -11,12 +11,16 @@ the top's own logic and four SRAMs. The ports and their behaviour are
 specified in ``doc/interface.rst``, and the design in
 ``doc/specification.rst``.
 
-This is release 1.2: one ``make release`` of commit f20634a from a fresh
-clone (block r8 with its tile p11, ``runs/26-release-1.2.rst``) gives SIGNOFF
+This is release 1.3: one ``make release`` of commit ae08c06 from a fresh
+clone (block r9 with its tile p12, ``runs/28-release-1.3.rst``) gives SIGNOFF
 PASS at both levels, in the record runs and at the release bars, and every
 check of the project's own passes. The same run takes every measurement that
-these notes cite, so none of them is taken by hand. Unless a figure names
-another run, it comes from the release run r8 with its tile p11.
+these notes cite, so none of them is taken by hand. Release 1.3 changes only
+the streamer's count of complete sets, which matters at D = 1, and its layout
+and every figure below are those of release 1.2 (block r8 with its tile p11,
+``runs/26-release-1.2.rst``), where the figures were first measured. Unless a
+figure names another run, it comes from r8 with p11 and was measured again,
+with the same result, on r9 with p12.
 
 Four engines
 ============
@@ -841,7 +845,8 @@ A mode file sets ``SIGNOFF_MODE`` and ``::clock_tree_built`` and sources the
 level's constraints in the order of ``signoff/LEVEL.toml``. A tool reads it
 with ``read_sdc`` after the netlist and the SPEF, because the port budgets
 count from the propagated clock. In the release run the whole hand-off took
-439 s on two sessions at a time (29 files and the manifest, commit f20634a).
+789 s on two sessions at a time in release 1.3 (29 files and the manifest,
+commit ae08c06).
 The manifest counts one changed path in the work tree, ``runs/signoff.csv``,
 which the record runs rewrite.
 
