@@ -388,6 +388,26 @@ Area is the placed instance area with taps, as the flow reports it.
      - 0
      - 3,437
      - ``26-release-1.2.rst``
+   * - p12
+     - cse_tile
+     - ``make release`` at ae08c06 (release 1.3): flow as p11; GDS, sign-off --record and --release (PASS), every figure as p11's
+     - +6.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,935
+     - ``28-release-1.3.rst``
+   * - r9
+     - cse
+     - ``make release`` at ae08c06 (release 1.3): the streamer's count of complete sets sized for D = 1, flow as r8; GDS, sign-off --record and --release (PASS), every own check and the hand-off accuracy pass, every figure as r8's
+     - +6.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 3,437
+     - ``28-release-1.3.rst``
 
 Figures of p6, r1 and r2 from sign-off where it ran: the tile's slack is
 sign-off's, the top's setup is the flow's final report and its hold the
@@ -396,7 +416,7 @@ throughout, with the cell area as sign-off reports it. The r4 trial row gives
 the flow's ECO round (worst slack after its repair). The r3 global-route rows give the flow's
 repair table (worst slack and endpoint TNS) at the end of global route.
 
-Other records: ``26-release-1.2.rst`` (release 1.2, the slew margin fix, the skew and setup read on 1.2, and the rehearsal on the release), ``25-spare-flop-clock.rst`` (tile sign-off with the denser
+Other records: ``28-release-1.3.rst`` (release 1.3), ``27-streamer-count.rst`` (the streamer's count of complete sets at D = 1, and the bench at D = 1 and D = 3), ``26-release-1.2.rst`` (release 1.2, the slew margin fix, the skew and setup read on 1.2, and the rehearsal on the release), ``25-spare-flop-clock.rst`` (tile sign-off with the denser
 straps, and the strip's spare flops on the built tree), ``21-rehearsal-function.rst`` (the rehearsal change's
 function), ``22-trace-skew-setup.rst`` (the 1.0 to 1.1 skew and setup
 moves), ``23-spares-eco-round.rst`` (spare cells and the metal-only round on

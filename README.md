@@ -7,49 +7,47 @@ the sums leave on a second 64-bit AXI4-Stream. It is one ASAP7 hard macro
 (`cse`) for 1.125 GHz, with eight copies of one hardened tile (`cse_tile`)
 in two rows above a south strip that holds the top's own logic and four SRAMs.
 
-![The routed top of release 1.1 (run r5), M6 and M7: eight tiles above the strip, the clock trunk along the strip with its branches up the outer channels, and the register tree in the strip](runs/cse_route.png)
+![The routed top of release 1.3 (run r9), M6 and M7: eight tiles above the strip, the clock trunk along the strip with its branches up the outer channels, and the register tree in the strip](runs/cse_route.png)
 
-![The routed tile of release 1.1 (run p7), M2 to M6, with the cells of each of its eight points in their own colour](runs/cse_tile_route.png)
+![The routed tile of release 1.3 (run p12), M2 to M6, with the cells of each of its eight points in their own colour](runs/cse_tile_route.png)
 
-**Status: release 1.2 is the signed-off release.** One `make release` of
-commit f20634a from a fresh clone (tile p11, top r8,
-`runs/26-release-1.2.rst`) gives SIGNOFF PASS at both levels in the record
+**Status: release 1.3 is the signed-off release.** One `make release` of
+commit ae08c06 from a fresh clone (tile p12, top r9,
+`runs/28-release-1.3.rst`) gives SIGNOFF PASS at both levels in the record
 runs (tile 27 checks, top 29 checks, DRC and LVS among them) and at the
-release bars, and every own check passes in the same run: flat timing across
-both levels, the accuracy of both levels' timing views against flat timing,
-the slew and capacitance margin, the neighbour routes, scan shift through all
-36 chains of the whole routed netlist, the four-state reset simulation,
-latency, Vt mix, floorplan, pin order and the spare cells, and each of their
-bad cases fails as it must. The release runs (sign-off at the release bars)
-pass as well, the tile with 28 checks and the top with 30. `signoff/pending`
-holds no row.
+release bars (tile 28, top 30), and every own check passes in the same run:
+flat timing across both levels, the accuracy of both levels' timing views
+against flat timing, the slew and capacitance margin, the neighbour routes,
+scan shift through all 36 chains of the whole routed netlist, the four-state
+reset simulation, latency, Vt mix, floorplan, pin order and the spare cells,
+and each of their bad cases fails as it must. `signoff/pending` holds no row.
 
-Release 1.2 adds spare cells to both levels (24 groups in the tile, 20 in the
-strip) and a scripted metal-only ECO round (`flow/eco/`). The round was
-rehearsed on the release's databases with a change of function that is not
-part of the product (`eco/rehearsal/`, built by `make rehearsal` at 77e382b).
-The rehearsal is not a release of that function. The
-patched tile gives SIGNOFF PASS (28 checks, `frozen` and `equiv` among them,
-0 cells added, moved or resized). The patched top passed `frozen`, `equiv`,
-the rehearsal's bench, coverage and mutants in its first sign-off but missed
-hold at FF by 4.7 ps on `m_axis_tready` into the toggle flop. With the patch
-taking that input behind the streamer's own hold buffer (6bc1024), the
-patched top gives SIGNOFF PASS (30 checks, `frozen`, `equiv` and `levels` on
-the patched tile among them, 0 cells added, moved or resized).
+Release 1.3 fixes the streamer's count of complete sets, which wrapped at
+D = 1 once 32 sets waited in the result banks (`runs/27-streamer-count.rst`).
+The released D = 2 design is unchanged by it: both levels were built again
+from RTL, and every figure of the record runs equals 1.2's. The bench now
+also runs every case at D = 1 and D = 3 (`make depth-bench`), holds
+`m_axis_tready` low until every result slot holds a set
+(`+test=held_ready`), and times every result set against the latency bound
+of the interface.
 
-A first `make release` of 1.2 at f30f3da passed sign-off at both levels but
-failed the project's slew margin check on one routed scan data net (98.4% of
-its limit), which the top's ECO stage now sizes away. An earlier attempt at
-560cb31 (`runs/24-release-1.2-attempt.rst`) failed the tile's drop and the
-top's clock slew at TT. ASAP7 has no LVS deck, so sign-off's LVS traces the
-metal to the cells' pins without extracting devices, and its DRC deck runs on
-a drawn sample of windows (226 of 1,128 at the top, 36 of 88 in the tile).
+Release 1.2 added spare cells to both levels and a scripted metal-only ECO
+round (`flow/eco/`), rehearsed on 1.2's databases with a change of function
+that is not part of the product (`eco/rehearsal/`). Both patched levels gave
+SIGNOFF PASS with `frozen` and `equiv` (`runs/26-release-1.2.rst`). The
+rehearsal was built on 1.2 and runs at commit 5543625; this build leaves it
+out.
+
+ASAP7 has no LVS deck, so sign-off's LVS traces the metal to the cells' pins
+without extracting devices, and its DRC deck runs on a drawn sample of
+windows (226 of 1,128 at the top, 36 of 88 in the tile).
 `runs/README.rst` lists every run.
 
 ## Releases
 
 | Release | Commit | Record | What changed |
 |---|---|---|---|
+| 1.3 | ae08c06 | `runs/28-release-1.3.rst` | the streamer's count of complete sets sized for D = 1 (the D = 2 netlist and layout as 1.2's) |
 | 1.2 | f20634a | `runs/26-release-1.2.rst` | spare cells in both levels, the tile's M5 straps every 2.7 um, spare flops on the built register tree, driver sizing for the slew margin in the top's ECO stage, the port reference at FF; the metal-only ECO round, rehearsed at 77e382b |
 | 1.1 | 9ab1290 | `runs/20-release-1.1.rst` | FF views carry the early delay arcs, scan data repeaters at the tiles, 30 ps input edge in the tile's view sessions, slew margin in repair and ECO; hand-off accuracy and slew margin judged; the cited measurements run inside `make release` |
 | 1.0 | 9c84a04 | `runs/15-release.rst` | first signed-off release |
@@ -59,18 +57,16 @@ Each release rebuilds from a fresh clone of its commit with `build/` empty
 GDS, runs sign-off on both levels with `--record` (which leaves
 `runs/signoff.csv` unchanged when the figures agree), the own checks, `make
 handoff` into `build/handoff`, the hand-off accuracy and the measurements,
-and sign-off at the release bars into `build/signoff_release`. Release 1.2
-took 2 h 42 min on the 15-core machine, with the rehearsal running beside
-it, and `build/signoff_times.txt` logs every part. A clone of 9c84a04
-rebuilds 1.0 and a clone of 9ab1290 rebuilds 1.1, each with that commit's
-own flow and `runs/signoff.csv`. After `make release`, `make rehearsal` and
-`make rehearsal-signoff` build and sign off the rehearsal from the release's
-databases in the same clone. The commits after f20634a change only the ECO
-round, the top's patch and the documents, so the head of `main` builds the 1.2 design.
+and sign-off at the release bars into `build/signoff_release`. Release 1.3
+took 4 h 54 min on the 15-core machine, and `build/signoff_times.txt` logs
+every part. A clone of 9c84a04, 9ab1290 or f20634a rebuilds 1.0, 1.1 or 1.2,
+each with that commit's own flow and `runs/signoff.csv`. The commits after
+ae08c06 change only the bench, its cases, the depth runs and the documents,
+so the head of `main` builds the 1.3 design.
 
 ## Targets and measured results
 
-All figures come from the release run at f20634a (`runs/26-release-1.2.rst`):
+All figures come from the release run at ae08c06 (`runs/28-release-1.3.rst`):
 sign-off's record runs (`runs/signoff.csv`), the own checks and the
 measurements of `make release`. Function figures come from sign-off's bench,
 goals, coverage and mutant checks of those runs.
@@ -78,37 +74,51 @@ goals, coverage and mutant checks of those runs.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 64 pair evaluations a cycle | 64.000, mixed sets of 38 to 1000 particles, no input stall | sign-off goals, `+test=workload` |
-| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +6.3 ps, top +6.4 ps by sign-off; flat across both levels +28.47 ps (ports), +19.43 ps inside tiles, +6.40 ps in the strip | p11, r8, `make flat-timing` |
-| Hold at FF, 10 ps uncertainty | met | tile +10.4 ps, top +5.8 ps by sign-off; +5.81 ps flat | p11, r8, `make flat-timing` |
-| Tile utilization | 58% | 58.5% placed with the spares, 57.7% without, 62.2% routed | p11, `make floorplan-tile` |
-| Channels between tiles | at most 10 um | 9.94 um between columns, 9.99 um between rows | r8, `make floorplan-top` |
-| Clock insertion | at most 595 ps from the block pin | 441.8 ps at SS to the latest SRAM clock pin, 415.6 ps to the latest flop | r8, `make flat-timing`, `make clock-arrival` |
-| Clock skew | 80 ps in a tile, 100 ps across the block | 24.5 ps in a tile; across the block 69.9 ps over the 29,989 flops, 96.1 ps with the SRAM clock pins, at SS | r8, `make flat-timing`, `make clock-arrival` |
-| Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p11, r8 |
-| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.33%, top 1.32% on the worse rail, fed at the bumps (the top's is an estimate, as the SRAMs' power is only their Liberty's plus a set figure) | p11, r8 |
-| Slew and capacitance margin | every pin at most 90% of its slew limit at SS (288 ps), every net at most 90% of its capacitance limit | tile no pin at 75%, top 276.21 ps (86.3%) at `scan_in_18_pin/A`, no net at 75% of its capacitance limit | p11, r8, `make slew-margin` |
-| Vt mix | SLVT at most 25% of cells | tile 0.5%, top 15.0%, routed | p11, r8, `make vt-mix-*` |
+| Setup at SS, 889 ps, 5% OCV, 30 ps uncertainty | met | tile +6.3 ps, top +6.4 ps by sign-off; flat across both levels +28.47 ps (ports), +19.43 ps inside tiles, +6.40 ps in the strip | p12, r9, `make flat-timing` |
+| Hold at FF, 10 ps uncertainty | met | tile +10.4 ps, top +5.8 ps by sign-off; +5.81 ps flat | p12, r9, `make flat-timing` |
+| Tile utilization | 58% | 58.5% placed with the spares, 57.7% without, 62.2% routed | p12, `make floorplan-tile` |
+| Channels between tiles | at most 10 um | 9.94 um between columns, 9.99 um between rows | r9, `make floorplan-top` |
+| Clock insertion | at most 595 ps from the block pin | 441.8 ps at SS to the latest SRAM clock pin, 415.6 ps to the latest flop | r9, `make flat-timing`, `make clock-arrival` |
+| Clock skew | 80 ps in a tile, 100 ps across the block | 24.5 ps in a tile; across the block 69.9 ps over the 29,989 flops, 96.1 ps with the SRAM clock pins, at SS | r9, `make flat-timing`, `make clock-arrival` |
+| Layers | tiles M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both levels | p12, r9 |
+| Static IR drop | 3% per rail (0.5% tile, 2.5% top) | tile 0.33%, top 1.32% on the worse rail, fed at the bumps (the top's is an estimate, as the SRAMs' power is only their Liberty's plus a set figure) | p12, r9 |
+| Slew and capacitance margin | every pin at most 90% of its slew limit at SS (288 ps), every net at most 90% of its capacitance limit | tile no pin at 75%, top 276.21 ps (86.3%) at `scan_in_18_pin/A`, no net at 75% of its capacitance limit | p12, r9, `make slew-margin` |
+| Vt mix | SLVT at most 25% of cells | tile 0.5%, top 15.0%, routed | p12, r9, `make vt-mix-*` |
 | Latency | at most 11 cycles from SRAM read to the last tile | 7 cycles, both rows | `make latency` |
-| Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.912 um against 14.99 um, no top-level cell | r8, `make neighbour-routes` |
-| Tile model accuracy | within 20 ps of flat timing on every neighbour path | +4.83 to -13.12 ps at SS setup, -0.99 to -4.68 ps at FF hold, over 699 paths in both modes | r8, `make model-accuracy` |
-| Hand-off view accuracy | view less flat slack at most +15 ps at SS setup, +5 ps at FF hold, -20 ps anywhere | block +5.82 to -10.15 ps at SS, +1.00 to -3.22 ps at FF over 208 ports; tile as the line above; both modes | r8, `make handoff-accuracy` |
-| Scan | full scan, four chains a tile and four in the strip | 36 chains, 29,989 flops (tile chains 844, strip 745 to 746), shifted at 5 ns on the whole routed netlist | p11, r8, `make scan-shift-*` |
-| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 37,556 placed, 33,190 without buffers and ties (sign-off's ceiling 78,000, 52,000 planned); top 27,794 placed, 18,681 without buffers and ties (ceiling 42,000, 28,000 planned) | p11, r8, sign-off size |
+| Neighbour routes | channel width plus 5 um, no top-level cells | 700 nets, worst 10.912 um against 14.99 um, no top-level cell | r9, `make neighbour-routes` |
+| Tile model accuracy | within 20 ps of flat timing on every neighbour path | +4.83 to -13.12 ps at SS setup, -0.99 to -4.68 ps at FF hold, over 699 paths in both modes | r9, `make model-accuracy` |
+| Hand-off view accuracy | view less flat slack at most +15 ps at SS setup, +5 ps at FF hold, -20 ps anywhere | block +5.82 to -10.15 ps at SS, +1.00 to -3.22 ps at FF over 208 ports; tile as the line above; both modes | r9, `make handoff-accuracy` |
+| Scan | full scan, four chains a tile and four in the strip | 36 chains, 29,989 flops (tile chains 844, strip 745 to 746), shifted at 5 ns on the whole routed netlist | p12, r9, `make scan-shift-*` |
+| Cells | about 26,000 a tile, 14,000 for the top's logic | tile 37,556 placed, 33,190 without buffers and ties (sign-off's ceiling 78,000, 52,000 planned); top 27,794 placed, 18,681 without buffers and ties (ceiling 42,000, 28,000 planned) | p12, r9, sign-off size |
 | Outline | tile 8,384 um2, top 106,534 um2 | 8,383.7 and 106,533.4 um2 | sign-off goals |
 | Coverage | 90% of lines and branches | top 99.7% / 99.6%, tile 100% / 100% | sign-off coverage |
-| Mutants | 26 of 30 and 14 of 20 | 100% of the mutants and of the control mutants at both levels | sign-off mutants |
-| Spare cells | the specification's plan: 24 groups in the tile, 20 in the strip, reach 15 um and 35 um | tile 24 groups, 504 cells, 59.14 um2, farthest logic cell 13.39 um; top 20 groups, 420 cells, 49.28 um2, farthest 30.47 um | p11, r8, `make spare-cells` |
-| Metal-only ECO round | frozen base layers, pins, pin order, outline and clock tree; equivalent to the resynthesised RTL | SIGNOFF PASS at both levels, 0 cells added, moved or resized; tile 8 nets of the patch and 36 clock nets rerouted, round 13.8 min; top 13 nets of the patch and 8 others rerouted, round 21.1 min | e1, e2 (6bc1024), `make rehearsal-signoff` |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 (the survivor is the drain shift enable mutant, below) and 20 of 20 in control logic; tile every mutant of both draws | sign-off mutants |
+| Spare cells | the specification's plan: 24 groups in the tile, 20 in the strip, reach 15 um and 35 um | tile 24 groups, 504 cells, 59.14 um2, farthest logic cell 13.39 um; top 20 groups, 420 cells, 49.28 um2, farthest 30.47 um | p12, r9, `make spare-cells` |
+| Metal-only ECO round (release 1.2) | frozen base layers, pins, pin order, outline and clock tree; equivalent to the resynthesised RTL | SIGNOFF PASS at both levels, 0 cells added, moved or resized; tile 8 nets of the patch and 36 clock nets rerouted, round 13.8 min; top 13 nets of the patch and 8 others rerouted, round 21.1 min | e1, e2 on release 1.2's databases (6bc1024, run at 5543625) |
 
 `POINT_DEPTH` stays at 2 although the tile is larger than its cell estimate,
 because the throughput target needs 8 x 4D = 64 points (`runs/01-tile-synthesis.rst`).
 
 ## Known weaknesses
 
+- Only D = 2 is hardened. D = 1 and D = 3 are checked by the bench on copies
+  of the RTL (`make depth-bench`), not by synthesis or sign-off.
+- The latency bound of the interface (1,372 cycles at D = 2) is derived in
+  the specification, not proven by a tool, and the bench judges it only in
+  the runs that hold `m_axis_tready` high. The longest latency found,
+  685 cycles at D = 2 in `+test=latency_worst`, came from a search over one
+  family of cases and about 600 random mixes, so it is not known to be the
+  worst case.
+- Sign-off's bench in the release run is the bench of ae08c06, with ten runs.
+  `+test=held_ready`, `+test=latency_worst` and the latency check came after
+  it. They pass in sign-off's bench on the RTL in CI, and a run of sign-off's
+  `bench` and `gatesim` checks at a9b9541 on the release's netlists passed
+  too (15 and 24 items). That run is not part of the release record.
 - The top's bench does not catch `'shift | chain_valid[point]'` stuck at 1
   (`rtl/cse_tile.sv:323`, a tile's drain shift enable). Its change is
   invisible at the top's ports. Sign-off 1.6d set it aside in 1.0 and proved
-  it equivalent at the top in 1.1. The bench's own drain tile, checked every
+  it equivalent at the top in 1.1, and in 1.3's draw it is the one survivor
+  of 30. The bench's own drain tile, checked every
   cycle against a model of the shift rule, kills it at tile level.
 - The block's flop skew at SS is 69.9 ps in 1.2 (1.0 48.9 ps, 1.1
   57.1 ps), and 96.1 ps with the SRAM clock pins, 3.9 ps under the limit.
